@@ -30,7 +30,7 @@ SHELL       := /bin/bash
 # build/ may be a link into a cache that is not there yet.
 $(shell [ -L build ] && mkdir -p "$$(readlink -f build)")
 
-.PHONY: all platform synth floorplan pdn place cts route eco final handoff signoff project_checks early bench check_floorplan ir_place \
+.PHONY: all platform synth floorplan pdn place cts groute route eco final handoff signoff project_checks early bench check_floorplan ir_place \
         ci ci_signoff ci_flow model clean FORCE
 all: final
 
@@ -125,6 +125,7 @@ $(RESULTS_DIR)/3_place.odb: $(STAMP_DIR)/place.stamp
 # ----------------------------------------------------------------------
 
 cts:   $(RESULTS_DIR)/4_cts.odb
+groute: $(RESULTS_DIR)/5_2_groute.odb
 route: $(RESULTS_DIR)/5_route.odb
 eco:   $(RESULTS_DIR)/5_eco.odb
 final: $(RESULTS_DIR)/6_final.gds
@@ -135,8 +136,14 @@ $(STAMP_DIR)/cts.stamp: $(RESULTS_DIR)/3_place.odb FORCE
 $(RESULTS_DIR)/4_cts.odb: $(STAMP_DIR)/cts.stamp
 	$(call run,$(OPENROAD) flow/cts.tcl,4_cts)
 
-$(STAMP_DIR)/route.stamp: $(RESULTS_DIR)/4_cts.odb FORCE
-	$(call stamp,$< flow/route.tcl flow/libraries.tcl constraints/func.sdc $(PLATFORM), ROUTE_THREADS=$(ROUTE_THREADS))
+$(STAMP_DIR)/groute.stamp: $(RESULTS_DIR)/4_cts.odb FORCE
+	$(call stamp,$< flow/groute.tcl flow/libraries.tcl constraints/func.sdc $(PLATFORM))
+
+$(RESULTS_DIR)/5_2_groute.odb: $(STAMP_DIR)/groute.stamp
+	$(call run,$(OPENROAD) flow/groute.tcl,5_1_groute)
+
+$(STAMP_DIR)/route.stamp: $(RESULTS_DIR)/5_2_groute.odb FORCE
+	$(call stamp,$< flow/route.tcl $(PLATFORM), ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(RESULTS_DIR)/5_route.odb: $(STAMP_DIR)/route.stamp
 	$(call run,openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/route.tcl,5_route)
