@@ -30,7 +30,7 @@ SHELL       := /bin/bash
 # build/ may be a link into a cache that is not there yet.
 $(shell [ -L build ] && mkdir -p "$$(readlink -f build)")
 
-.PHONY: all platform synth floorplan pdn place cts groute route eco final handoff signoff project_checks early bench check_floorplan ir_place \
+.PHONY: all platform synth floorplan pdn place cts groute grepair route eco final handoff signoff project_checks early bench check_floorplan ir_place \
         ci ci_signoff ci_flow model clean FORCE
 all: final
 
@@ -125,7 +125,8 @@ $(RESULTS_DIR)/3_place.odb: $(STAMP_DIR)/place.stamp
 # ----------------------------------------------------------------------
 
 cts:   $(RESULTS_DIR)/4_cts.odb
-groute: $(RESULTS_DIR)/5_2_groute.odb
+groute: $(RESULTS_DIR)/5_1_global.odb
+grepair: $(RESULTS_DIR)/5_2_groute.odb
 route: $(RESULTS_DIR)/5_route.odb
 eco:   $(RESULTS_DIR)/5_eco.odb
 final: $(RESULTS_DIR)/6_final.gds
@@ -137,10 +138,16 @@ $(RESULTS_DIR)/4_cts.odb: $(STAMP_DIR)/cts.stamp
 	$(call run,$(OPENROAD) flow/cts.tcl,4_cts)
 
 $(STAMP_DIR)/groute.stamp: $(RESULTS_DIR)/4_cts.odb FORCE
-	$(call stamp,$< flow/groute.tcl flow/libraries.tcl constraints/func.sdc $(PLATFORM))
+	$(call stamp,$< flow/groute.tcl flow/libraries.tcl flow/timing_summary.tcl constraints/func.sdc $(PLATFORM))
 
-$(RESULTS_DIR)/5_2_groute.odb: $(STAMP_DIR)/groute.stamp
+$(RESULTS_DIR)/5_1_global.odb: $(STAMP_DIR)/groute.stamp
 	$(call run,$(OPENROAD) flow/groute.tcl,5_1_groute)
+
+$(STAMP_DIR)/grepair.stamp: $(RESULTS_DIR)/5_1_global.odb FORCE
+	$(call stamp,$< flow/grepair.tcl flow/libraries.tcl flow/timing_summary.tcl constraints/func.sdc $(PLATFORM))
+
+$(RESULTS_DIR)/5_2_groute.odb: $(STAMP_DIR)/grepair.stamp
+	$(call run,$(OPENROAD) flow/grepair.tcl,5_2_grepair)
 
 $(STAMP_DIR)/route.stamp: $(RESULTS_DIR)/5_2_groute.odb FORCE
 	$(call stamp,$< flow/route.tcl $(PLATFORM), ROUTE_THREADS=$(ROUTE_THREADS))

@@ -1,0 +1,91 @@
+# ----------------------------------------------------------------------
+# grepair.tcl  Timing repair on global-route parasitics, incremental
+#              re-route of the changed nets
+# ----------------------------------------------------------------------
+
+set results_dir $::env(RESULTS_DIR)
+set reports_dir $::env(REPORTS_DIR)
+set flow_dir    [file dirname [file normalize [info script]]]
+file mkdir $reports_dir
+
+source $flow_dir/libraries.tcl
+read_db $results_dir/5_1_global.odb
+source $set_rc_tcl
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+# Scan enable is left free so that the shift paths get hold repair too.
+unset_case_analysis [get_ports scan_en]
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDF*}
+set_routing_layers -signal M2-M7 -clock M5-M6
+# The same layer adjustments as the first global route.
+set_global_routing_layer_adjustment M2    0.50
+set_global_routing_layer_adjustment M3    0.30
+set_global_routing_layer_adjustment M4-M7 0.15
+
+source $flow_dir/timing_summary.tcl
+set summary $reports_dir/grepair_summary.txt
+file delete $summary
+
+# Margins in ps; the reasons stand at the repairs below.
+set setup_margin 20
+set hold_margin  10
+
+estimate_parasitics -global_routing
+timing_summary "global routes" $summary
+
+# ----------------------------------------------------------------------
+# Timing repair on global-route parasitics
+# ----------------------------------------------------------------------
+
+# The nets that repair adds or changes get placement estimates until the
+# moved and new cells are legalized and their nets routed again in one
+# incremental pass, as the stock flow does; repairing inside the
+# incremental session re-routes each changed net in turn and did not
+# finish one pass in 20 minutes at this size.
+repair_design
+timing_summary "after repair_design" $summary
+# Run r06's extracted parasitics made its worst path 43.5 ps slower than
+# the global routes did, and the routed ECO's threshold swaps take the rest,
+# so setup is repaired here to a 20 ps margin. Hold at FF lost about 3 ps
+# to extraction in r06, and the block keeps about 5 ps for the chip's flat
+# timing, so hold takes 10 ps.
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+timing_summary "after setup repair" $summary
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/congestion_incr1.rpt
+estimate_parasitics -global_routing
+timing_summary "setup repair re-routed" $summary
+
+# Hold at FF on the new routes. HB delay cells are freed for hold only.
+unset_dont_use {HB*xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+set_dont_use {HB*xp67_ASAP7_75t_L}
+timing_summary "after hold repair" $summary
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/congestion_incr2.rpt
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+timing_summary "hold repair re-routed" $summary
+
+set timing $reports_dir/grepair_timing.txt
+report_worst_slack -max -digits 1 > $timing
+report_worst_slack -min -digits 1 >> $timing
+report_tns -digits 1 >> $timing
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $timing
+report_checks -path_delay min -format full_clock_expanded -digits 1 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+
+# ASAP7's technology LEF states no antenna rules; the check runs all the same.
+repair_antennas
+check_antennas -report_file $reports_dir/antenna.rpt
+global_connect
+write_db $results_dir/5_2_groute.odb
