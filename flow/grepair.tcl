@@ -29,6 +29,12 @@ source $flow_dir/timing_summary.tcl
 set summary $reports_dir/grepair_summary.txt
 file delete $summary
 
+# The incremental routes take the first route's options: each call sets
+# them afresh, and without -resistance_aware a trial on run r12's global
+# routes left the re-routed buffer nets of repair on the resistive lower
+# layers (setup -16.3 ps before, -90.7 ps after repair_design).
+set incremental_options {-allow_congestion -congestion_iterations 30 -critical_nets_percentage 10 -resistance_aware}
+
 # Margins in ps; the reasons stand at the repairs below.
 set setup_margin 20
 set hold_margin  10
@@ -57,7 +63,7 @@ timing_summary "after setup repair" $summary
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/congestion_incr1.rpt
+global_route -end_incremental {*}$incremental_options -congestion_report_file $reports_dir/congestion_incr1.rpt
 estimate_parasitics -global_routing
 timing_summary "setup repair re-routed" $summary
 
@@ -69,7 +75,7 @@ timing_summary "after hold repair" $summary
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/congestion_incr2.rpt
+global_route -end_incremental {*}$incremental_options -congestion_report_file $reports_dir/congestion_incr2.rpt
 optimize_mirroring
 check_placement -verbose
 global_connect
