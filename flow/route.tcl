@@ -22,7 +22,7 @@ set_routing_layers -signal M2-M7 -clock M5-M6
 # threads, and the passes after the first few only work round the markers
 # that are left, so a design that routes clean converges well before this.
 detailed_route -output_drc $reports_dir/route_drc.rpt \
-    -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 20 -verbose 1
+    -droute_end_iter 20 -verbose 1
 write_db $results_dir/5_3_route.odb
 
 # ----------------------------------------------------------------------
