@@ -30,13 +30,12 @@ set summary $reports_dir/grepair_summary.txt
 file delete $summary
 
 # The incremental routes take the first route's options: each call sets
-# them afresh, and without -resistance_aware a trial on run r12's global
+# them afresh, and without -resistance_aware a trial on the same global
 # routes left the re-routed buffer nets of repair on the resistive lower
 # layers (setup -16.3 ps before, -90.7 ps after repair_design).
 set incremental_options {-allow_congestion -congestion_iterations 30 -critical_nets_percentage 10 -resistance_aware}
 
-# Margins in ps; the reasons stand at the repairs below.
-set setup_margin 20
+# Hold margin in ps; the reason stands at the repair below.
 set hold_margin  10
 
 estimate_parasitics -global_routing
@@ -53,19 +52,18 @@ timing_summary "global routes" $summary
 # finish one pass in 20 minutes at this size.
 repair_design
 timing_summary "after repair_design" $summary
-# Run r06's extracted parasitics made its worst path 43.5 ps slower than
-# the global routes did, and the routed ECO's threshold swaps take the rest,
-# so setup is repaired here to a 20 ps margin. Hold at FF lost about 3 ps
-# to extraction in r06, and the block keeps about 5 ps for the chip's flat
-# timing, so hold takes 10 ps.
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-timing_summary "after setup repair" $summary
-
+# Setup is not repaired here: repair_timing on these parasitics ran
+# for over 20 minutes on 112 endpoints under a 20 ps margin without
+# ending, while repair_design and the re-route alone left -11.5 ps and
+# -26.8 ps of total on the trial. The routed ECO's threshold swaps, judged
+# on extracted parasitics, take setup. Hold at FF lost about 3 ps to
+# extraction in run r06, and the block keeps about 5 ps for the chip's
+# flat timing, so hold takes a 10 ps margin here.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$incremental_options -congestion_report_file $reports_dir/congestion_incr1.rpt
 estimate_parasitics -global_routing
-timing_summary "setup repair re-routed" $summary
+timing_summary "design repair re-routed" $summary
 
 # Hold at FF on the new routes. HB delay cells are freed for hold only.
 unset_dont_use {HB*xp67_ASAP7_75t_L}
