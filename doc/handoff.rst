@@ -11,7 +11,7 @@ by the flow of commit 4ee4eaa in run r06, finished by the ECO of commit
 e6826d4) and its whole ``signoff run``; the run record is
 ``runs/r06_full/record.rst``. They describe the upright outline and the
 RTL before the clock gates. The closure runs of the gated RTL in the turned
-outline (runs r10 and r11) have not produced a routed and signed-off
+outline (runs r10 to r12) have not produced a routed and signed-off
 database, so no views of it exist yet.
 The block is not signed off: the open items are in section 7.
 
@@ -164,7 +164,7 @@ to output, hold arcs included.
 ========================
 
 * No routed and signed-off design of the current RTL (gated, turned
-  outline, paired grid): runs r10 and r11 did not reach sign-off, so these
+  outline, paired grid): runs r10 to r12 did not reach sign-off, so these
   views are r07's and the design they describe is not the one the
   repository now builds.
 * Static IR drop, 32.0% and 33.3% against 3% in r07 (section 4); about

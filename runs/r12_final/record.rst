@@ -1,0 +1,215 @@
+==================================================
+Run r12: routed closure run of the gated RTL
+==================================================
+
+1 Run
+=====
+
+Run r12 takes the RTL frozen at commit 547154c through the flow of
+commit 07b9460. Synthesis, floorplan, grid, placement and the clock-tree
+stage are run r11's: the build was started from a copy of r11's results,
+and make reran nothing before global routing because the content stamps
+of those stages did not change (the same RTL, scripts, constraints and
+platform). Eight threads for every stage but detailed routing, which
+runs on fourteen.
+
+The route stage of r11 is split in three, each with its own database
+and content stamp, so that a change to the repair or to detailed routing
+restarts from the stage that changed:
+
+==============  ========================  =====================================================
+Stage           Database                  What it does
+==============  ========================  =====================================================
+``groute``      ``5_1_global.odb``        global routing on M2 to M7, critical nets first and
+                                          resistance-aware
+``grepair``     ``5_2_groute.odb``        design and timing repair on global-route parasitics,
+                                          then an incremental re-route of the changed nets
+``route``       ``5_route.odb``           detailed routing and fill
+==============  ========================  =====================================================
+
+2 Trials on run r11's databases
+===============================
+
+Each change was judged at global routing on r11's databases, with the
+stage's commands, before it went into the flow.
+
+=========================================  ==========  ============  ============  ==========
+Trial (on r11's database)                  Setup WNS   Setup TNS     Hold WNS      Slew
+                                           (ps, SS)    (ps, SS)      (ps, FF)      violators
+=========================================  ==========  ============  ============  ==========
+r11's global routes (reference)            -348.1      -29,644.2     +1.9          not read
+r11's routes, ``repair_design``            -208.6      -13,636.4     +1.9          .
+r11's routes, then ``repair_timing`` to    -12.5       -229.5        not read      not read
+10 ps margin, stopped after 730                        (endpoint)
+iterations (about 65 minutes)
+global route from r11's clock-tree         -16.3       -80.0         +3.9          1,445
+database, critical nets 10%,
+resistance-aware
+the same, ``repair_design`` and an         -90.7       -2,974.9      +6.3          305
+incremental re-route with the router's
+default options
+the same, incremental re-route with the    -11.5       -26.8         +6.5          none
+first route's options
+=========================================  ==========  ============  ============  ==========
+
+On r11's own global routes, ``repair_design`` took the worst slack from
+-348.1 ps to -208.6 ps with its new nets still on placement estimates,
+and ``repair_timing`` then worked through 501 endpoints at about ten
+iterations a minute, slowing as it went; it was stopped after 730
+iterations with -12.5 ps left (total -348.3 ps over all paths, -229.5 ps
+over endpoints). Routing the tenth of the nets with the least slack
+first, with the resistance-aware option, changed the global routes
+themselves: 54 minutes (against 45), the same three rounds of congestion
+iterations, overflow 0, 1,190,810 um of wire against 1,199,689 um, and
+more of the wire on the upper layers:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              499264        306099           61.31%             0 /  0 /  0     (r11: 63.65%)
+    M3              904306        467963           51.75%             0 /  0 /  0     (r11: 53.99%)
+    M4              881798        429027           48.65%             0 /  0 /  0     (r11: 50.06%)
+    M5              875023        189783           21.69%             0 /  0 /  0     (r11: 22.87%)
+    M6              696825        286700           41.14%             0 /  0 /  0     (r11: 37.14%)
+    M7              622880         25264            4.06%             0 /  0 /  0     (r11:  0.74%)
+
+The worst net of r11 (section 5 of its record) no longer stands on the
+worst path; the worst path on these routes runs from an arrival port's
+``valid`` register to a bank's ``grant_output_select`` register, 16.3 ps
+short. The 1,445 pins over the 0.32 ns slew limit belong to 142 nets
+that ``repair_design`` buffers.
+
+Those new buffer nets then need routes. Each ``global_route`` call sets
+its options afresh, and with the router's defaults (no resistance-aware
+routing) the incremental route put them on the resistive lower layers:
+setup fell to -90.7 ps and 305 pins went over the slew limit, one of them
+a 56-load net at 463 ps. Giving the incremental call the first route's
+options left -11.5 ps, -26.8 ps of total and no slew violation.
+
+3 Global routing and repair of r12
+==================================
+
+The ``groute`` stage repeated the trial exactly (same inputs, same
+figures: -16.3 ps, -80.0 ps, hold +3.9 ps, 54 minutes). A first form of
+``grepair`` (commit 07b9460) also repaired setup to a 20 ps margin on
+these parasitics; its ``repair_timing`` on 112 endpoints had not printed
+its first progress line after 55 minutes and was stopped; the
+stage leaves setup to the routed ECO's threshold swaps (commit 31e05a9).
+The stage's own summary (``reports/grepair_summary.txt``):
+
+::
+
+    global routes                      setup WNS   -16.3 ps  TNS     -80.0 ps at SS, hold WNS    3.9 ps at FF
+    after repair_design                setup WNS   -16.3 ps  TNS     -80.0 ps at SS, hold WNS    3.9 ps at FF
+    design repair re-routed            setup WNS   -11.5 ps  TNS     -26.8 ps at SS, hold WNS    6.5 ps at FF
+    after hold repair                  setup WNS   -11.5 ps  TNS     -26.8 ps at SS, hold WNS   10.1 ps at FF
+    hold repair re-routed              setup WNS   -11.5 ps  TNS     -26.8 ps at SS, hold WNS   10.1 ps at FF
+
+``repair_design`` inserted 261 buffers on 143 nets and resized 6 cells;
+hold repair inserted 8 buffers for 8 endpoints. The incremental routes
+left no overflow, and the antenna check found no violation (the kit
+states no antenna rules). The stage took ten minutes.
+
+4 Detailed routing
+==================
+
+Detailed routing started at 06:40 on fourteen threads from the repair
+stage's database. Markers after each pass (``reports`` of the stage;
+elapsed minutes from the router's own lines):
+
+=====  ==========================  =========  =========
+Pass   Kind                        Markers    Minutes
+=====  ==========================  =========  =========
+1      whole die                   54,108     20.1
+2      whole die                   11,402     17.8
+3      whole die                   9,506      18.1
+4      whole die                   321        8.0
+5      whole die                   69         1.4
+6      tiles with markers          25         9.4
+7      tiles with markers          13         61.0
+8      tiles with markers          12         14.4
+9      tiles with markers          running
+=====  ==========================  =========  =========
+
+The first three passes were slower than r11's (13 minutes for its first
+pass), and about 5,000 more markers stood after the first; the upper
+layers carry more of the wire than in r11 (section 2). In the seventh
+pass one worker went on alone for most of the hour: from 07:59 to 09:00
+the router printed nothing, one thread ran, and a stack sample of that
+thread (``gdb``, 08:21) showed it in the maze search of one net
+(``FlexGridGraph::search`` under ``FlexDRWorker::routeNet``). The
+thirteen markers after the seventh pass, by the router's own table:
+
+::
+
+    Viol/Layer          M2     M3     V3     M4     M5
+    Corner Spacing       2      2      0      2      1
+    CutSpcTbl            0      0      1      0      0
+    Metal Spacing        0      1      0      0      0
+    Short                2      2      0      0      0
+
+Wire after the seventh pass: 979,666 um (M2 113,364, M3 187,638, M4
+224,851, M5 86,529, M6 247,944, M7 119,337) and 1,405,791 vias. M6 and
+M7 carry 38% of the wire, against 8% in run r07, which is the
+resistance-aware routing at work.
+
+5 Sign-off checks on the synthesized netlist
+============================================
+
+While detailed routing ran, the sign-off checks that need no layout were
+run on r12's synthesized netlist of the gated RTL (``signoff run
+--only bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings``,
+its own output folder; this is no sign-off):
+
+::
+
+    PASS  size         2 of 2 items passed, 48 s
+    PASS  bench        16 of 16 items passed, 218 s
+    PASS  coverage     3 of 3 items passed, 261 s
+    ERROR gatesim      12 of 13 items passed, 438 s
+            error final/build: files.odb: there is no file build/inkberry_arb/6_final.odb
+    OPEN  mutants      1 of 2 items passed, 591 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    ERROR equiv        0 of 1 items passed, 48 s
+            error run: files.odb: there is no file build/inkberry_arb/6_final.odb
+
+``rtl``, ``structure`` and ``crossings`` stopped at once for the same
+missing file. The gate-level simulation of the synthesized netlist
+passed every run; its item on the final netlist, equivalence, and every
+layout, timing, power and drop check need the routed database and were
+not run.
+
+6 Side run with six passes
+==========================
+
+So that the ECO stage's extracted timing could be read before the
+session ended, a copy of the build ran the same route stage with
+``-droute_end_iter 6`` and a marker report after every pass, from the
+same repair-stage database and on the same fourteen threads. It
+repeated r12's passes marker for marker (54,108 after the first pass,
+23,434 at half of it). R12_SIDE
+
+7 Not run or not checked
+========================
+
+No routed database of r12 exists yet, so no ECO, GDS, whole sign-off,
+project checks, hand-off views or release run were made from it; the
+hand-off views and the README's table remain run r07's. The static drop
+of r12 was not analysed again: its placement is r11's, whose figures
+stand (runs/r11_final/record.rst, section 3).
+
+The positions of the markers that stall the last passes were not read,
+since the router writes its marker report only at its end; the side run
+writes one after every pass.
+
+8 Next
+======
+
+* Read the side run's marker reports and find what the dozen markers
+  that stall the last passes have in common (a macro's pin edge, a
+  clock net with its spacing rule, a crowded tile of the matcher); mend
+  the cause before the next detailed route rather than adding passes.
+* Judge setup on extracted parasitics of the routed design, and the
+  threshold-swap ECO's reach, before the whole sign-off.
+* Then the whole ``make signoff``, the project checks, ``make handoff``
+  and the release run on that database.

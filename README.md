@@ -92,10 +92,27 @@ design (three rounds of congestion iterations, 44 minutes), but setup on
 the global routes is 348 ps short at SS (total -29.6 ns): the congestion
 iterations detoured long nets, one 166 um net by about 160 um of vertical
 wire, which takes 375 ps of the worst path.
-Detailed routing was left running when these figures were written; r11
-is not expected to meet timing after it.
+Detailed routing of r11 was stopped unfinished; with setup 348 ps short
+it was not expected to meet timing.
 
-No whole sign-off ran on r10 or r11, so the table above is still run
+Run r12 (runs/r12_final/record.rst) takes r11's clock-tree database
+through a route stage split in three (flow of commit 31e05a9): global
+routing with the tenth of the nets with the least slack routed first and
+resistance-aware (`groute`), design and hold repair on global-route
+parasitics with an incremental re-route that takes the same options
+(`grepair`), and detailed routing (`route`). Each change was first judged
+at global routing on r11's databases. On the global routes setup is
+-16.3 ps at SS (total -80.0 ps) against r11's -348.1 ps, with no overflow;
+after the repair stage -11.5 ps (total -26.8 ps), hold +10.1 ps at FF and
+no pin over the slew limit. Setup is left to the threshold-swap ECO on
+the routed, extracted design.
+Detailed routing of r12 (flow of commit 31e05a9, up to 20 passes) cleared
+all but 25 of 54,108 markers in six passes (75 minutes); the seventh pass
+took an hour, most of it one worker searching one net alone, and left 13,
+the eighth 12. It was still running when these figures were written, so
+r12 has no routed database yet (runs/r12_final/record.rst, section 4).
+
+No whole sign-off ran on r10, r11 or r12, so the table above is still run
 r07's, and release 1.0 was not cut: the release run needs a routed
 database of the current RTL.
 
@@ -131,17 +148,19 @@ Open (see `signoff/pending`):
   in (runs r08 and r11) against 3%. It needs feed rows inside the outline at most
   38.9 um apart, which the seven-metal stack cannot give; the integration
   notes state it as a requirement on the chip plan.
-- A routed and signed-off design of the gated RTL. Run r11 cleared global
-  routing but is 348 ps short of setup on the global routes, where the
-  congestion iterations detoured long nets; the next run needs the
-  critical nets routed first, long nets repaired on global-route
-  parasitics before detailed routing, and the logic feeding each bank's
-  macro kept near it
-  (runs/r11_final/record.rst, section 5).
-  Until then the sign-off checks of the gated design
-  (equivalence, gate-level simulation, clock-gating checks, port skew,
-  power, IR drop), the project checks on its layout, the hand-off views,
-  the release run and release 1.0 are not done.
+- A routed and signed-off design of the gated RTL. Run r12 met the
+  global-route timing that r11 missed (setup -11.5 ps and hold +10.1 ps
+  after the repair stage, no slew violation), but its detailed routing
+  converges slowly on its last dozen markers (25 after six passes, 12
+  after eight, the later passes up to an hour each) and had not ended
+  (runs/r12_final/record.rst). Until a routed database exists, the
+  sign-off checks that need it (equivalence, the final netlist's
+  gate-level simulation, clock-gating checks, port skew, power, IR drop,
+  DRC and LVS), the project checks on its layout, the hand-off views of
+  the gated design, the release run and release 1.0 are not done. A
+  partial `signoff run --only` on the synthesized netlist of the gated
+  RTL passed `bench` (16 of 16), `coverage` and `size`, and 12 of the 13
+  items of `gatesim` (the thirteenth needs the final database).
 - Mutants: 25 of 30 caught since the clock gates (bar 85%); three
   survivors hold a clock gate open, which changes no port value, and the
   bench may not reach inside the design. Survivors 1, 7 and 94 as before.
@@ -158,10 +177,10 @@ Open (see `signoff/pending`):
   router-driven routability passes, whether its repairs are kept or not,
   so the placer makes one timing-driven pass and placement timing is
   worse than r10's (runs/r11_final/record.rst, section 4).
-- CI took 18.9 minutes (1,132 s) from a clean clone with an empty HOME at
-  commit ed2a23a, while run r11's placement ran beside it, against the
-  20-minute aim; at commit 58f9887 it passed in 26 minutes (1,557 s)
-  beside r11's detailed routing on fourteen threads, over the aim.
+- CI took 18.6 minutes (1,117 s) from a clean clone with an empty HOME at
+  commit 07b9460, while run r12's repair stage ran beside it, within the
+  20-minute aim; at commit 58f9887 it took 26 minutes (1,557 s) beside
+  r11's detailed routing on fourteen threads, over the aim.
   It passes with mutants open.
 
 The design is not signed off.
@@ -178,7 +197,9 @@ make platform      # seven-metal technology set-up from the installed kit
 make synth         # build/inkberry_arb/1_synth.v
 make place         # floorplan, power grid, scan, placement: 3_place.odb
 make ir_place      # the flow's static drop analysis of the placed design
-make final         # clock trees, routing, fill, ECO: 6_final.odb, .def, .v, .gds
+make groute        # clock trees, then global routing: 5_1_global.odb
+make grepair       # design and hold repair on global-route parasitics, incremental re-route: 5_2_groute.odb
+make final         # detailed routing, fill, threshold-swap ECO: 6_final.odb, .def, .v, .gds
 make handoff       # abstract LEF, netlist and scan chains, SPEF, Liberty at SS, TT and FF, SDC per mode, read against each other
 make signoff       # the whole sign-off run, then the project's checks (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 make ci            # the test command of CI
