@@ -6,7 +6,7 @@ Run r12: routed closure run of the gated RTL
 =====
 
 Run r12 takes the RTL frozen at commit 547154c through the flow of
-commit 07b9460. Synthesis, floorplan, grid, placement and the clock-tree
+commit 31e05a9. Synthesis, floorplan, grid, placement and the clock-tree
 stage are run r11's: the build was started from a copy of r11's results,
 and make reran nothing before global routing because the content stamps
 of those stages did not change (the same RTL, scripts, constraints and
@@ -128,7 +128,7 @@ Pass   Kind                        Markers    Minutes
 6      tiles with markers          25         9.4
 7      tiles with markers          13         61.0
 8      tiles with markers          12         14.4
-9      tiles with markers          running
+9      stubborn tiles              0          3.5
 =====  ==========================  =========  =========
 
 The first three passes were slower than r11's (13 minutes for its first
@@ -148,10 +148,21 @@ thirteen markers after the seventh pass, by the router's own table:
     Metal Spacing        0      1      0      0      0
     Short                2      2      0      0      0
 
-Wire after the seventh pass: 979,666 um (M2 113,364, M3 187,638, M4
-224,851, M5 86,529, M6 247,944, M7 119,337) and 1,405,791 vias. M6 and
-M7 carry 38% of the wire, against 8% in run r07, which is the
-resistance-aware routing at work.
+The ninth pass, the router's last resort on the tiles that keep their
+markers, cleared all twelve in three and a half minutes. Detailed routing
+took 2 hours 48 minutes in all, and the stage placed 441,039 filler
+cells. Wire at the end: 979,691 um and 1,405,949 vias (after the seventh
+pass M2 113,364, M3 187,638, M4 224,851, M5 86,529, M6 247,944 and M7
+119,337 um). M6 and M7 carry 38% of the wire, against 8% in run r07,
+which is the resistance-aware routing at work (picture below, M7 in
+pink).
+
+.. image:: final.png
+   :width: 480
+   :alt: routed layout of r12
+
+The picture is the final stage's ``reports/final.png`` of r12 (supplies
+left out).
 
 5 Sign-off checks on the synthesized netlist
 ============================================
@@ -186,8 +197,64 @@ So that the ECO stage's extracted timing could be read before the
 session ended, a copy of the build ran the same route stage with
 ``-droute_end_iter 6`` and a marker report after every pass, from the
 same repair-stage database and on the same fourteen threads. It
-repeated r12's passes marker for marker (54,108 after the first pass,
-23,434 at half of it). R12_SIDE
+repeated r12's passes marker for marker (54,108, 11,402 and 9,506) and
+was stopped in its fourth pass once r12's own routing had ended; it
+decided nothing.
+
+7 Extracted timing and the ECO
+==============================
+
+The ECO stage extracts the routed database with the platform's RC rules
+and swaps LVT cells to their SLVT twins on every path within 10 ps of
+failing, eight passes at most, then on the drivers of nets over the slew
+limit (``reports/eco.txt``):
+
+::
+
+    before (extracted)           setup WNS  -132.1 ps  TNS -19169.4 ps at SS, hold WNS    5.9 ps at FF
+    setup pass 1: 638 endpoints within 10.0 ps, 2324 cells to SLVT
+    setup pass 2: 89 endpoints within 10.0 ps, 276 cells to SLVT
+    setup pass 3: 50 endpoints within 10.0 ps, 135 cells to SLVT
+    setup pass 4: 39 endpoints within 10.0 ps, 47 cells to SLVT
+    setup pass 5: 34 endpoints within 10.0 ps, 47 cells to SLVT
+    setup pass 6: 30 endpoints within 10.0 ps, 26 cells to SLVT
+    setup pass 7: 28 endpoints within 10.0 ps, 18 cells to SLVT
+    setup pass 8: 27 endpoints within 10.0 ps, 6 cells to SLVT
+    after setup swaps            setup WNS   -88.0 ps  TNS   -484.7 ps at SS, hold WNS    5.9 ps at FF
+    slew: 61 net drivers to SLVT
+    cells swapped to SLVT: 2940; SLVT cells now 4564 of 104277
+
+Extraction made setup 120.6 ps worse than the global routes after the
+repair stage (-11.5 ps), against 43.5 ps in run r06, and 638 endpoints
+fail. The swaps left 27 endpoints within the margin and -88.0 ps, so the
+ECO does not close setup; hold at FF keeps +5.9 ps. SLVT cells are 4.4%
+of the cells, far under the 28% bar.
+The worst path on those parasitics after the swaps (OpenSTA on the final
+database with the ECO stage's SPEF, which the swaps leave valid since no
+wire changed) is in the matcher's iteration loop, 87.7 ps short:
+
+::
+
+    Startpoint: u_matcher.request[21]_reg
+    Endpoint: u_matcher.request[186]_reg
+    Fanout    Cap   Slew  Delay   Time   Description
+        34   63.8   58.0   36.4 1024.5 ^ place2159/Y (BUFx10_ASAP7_75t_SL)
+                   285.0   93.9 1118.4 ^ _148526_/B (NOR2x1_ASAP7_75t_SL)
+        21   69.5  126.5   38.2 1220.7 v place1680/Y (BUFx5_ASAP7_75t_SL)
+                   285.3   93.6 1314.3 v _148771_/B2 (AOI22x1_ASAP7_75t_SL)
+         1   29.4  348.4  164.5 1478.8 ^ _148771_/Y (AOI22x1_ASAP7_75t_SL)
+                   359.4   34.9 1513.7 ^ _148772_/B1 (OAI22x1_ASAP7_75t_SL)
+                                1518.4   data arrival time
+                                -87.7   slack (VIOLATED)
+
+Three nets take 387 ps of it: two placement buffers' fanout nets with
+about 94 ps of wire delay each, and a one-load net of 29.4 fF behind an
+AOI22x1, whose output slew of 348 ps is over the 320 ps limit. The
+paths of the ring port registers into ``u_reg_file`` (timed by
+``set_max_delay``) have 120 ps to spare. Why extraction reads these nets
+so much slower than the global routes did (their routed length against
+their guides, and the via resistance of routes that climb to M6 and M7)
+was not measured in this session.
 
 7 Not run or not checked
 ========================

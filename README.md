@@ -106,15 +106,18 @@ at global routing on r11's databases. On the global routes setup is
 after the repair stage -11.5 ps (total -26.8 ps), hold +10.1 ps at FF and
 no pin over the slew limit. Setup is left to the threshold-swap ECO on
 the routed, extracted design.
-Detailed routing of r12 (flow of commit 31e05a9, up to 20 passes) cleared
-all but 25 of 54,108 markers in six passes (75 minutes); the seventh pass
-took an hour, most of it one worker searching one net alone, and left 13,
-the eighth 12. It was still running when these figures were written, so
-r12 has no routed database yet (runs/r12_final/record.rst, section 4).
-
-No whole sign-off ran on r10, r11 or r12, so the table above is still run
-r07's, and release 1.0 was not cut: the release run needs a routed
-database of the current RTL.
+Detailed routing of r12 (flow of commit 31e05a9) ended clean: 54,108
+markers after the first pass, 25 after six, 12 after eight, and none
+after the router's ninth pass on its stubborn tiles, in 2 hours
+48 minutes; the seventh pass alone took an hour. On parasitics extracted
+from the routed layout, setup at SS is 120.6 ps worse than on the global
+routes (-132.1 ps, 638 endpoints failing, against 43.5 ps of difference
+in r06), and the threshold-swap ECO brought it to -88.0 ps (total
+-484.7 ps) with SLVT at 4.4% of the cells; hold at FF is +5.9 ps. So
+the gated design has a routed GDS that does not yet meet setup.
+A whole `make signoff` of r12's final database, `make handoff` and the
+release run were started on it and had not ended when these figures
+were written.
 
 ## Closed and open
 
@@ -150,17 +153,12 @@ Open (see `signoff/pending`):
   notes state it as a requirement on the chip plan.
 - A routed and signed-off design of the gated RTL. Run r12 met the
   global-route timing that r11 missed (setup -11.5 ps and hold +10.1 ps
-  after the repair stage, no slew violation), but its detailed routing
-  converges slowly on its last dozen markers (25 after six passes, 12
-  after eight, the later passes up to an hour each) and had not ended
-  (runs/r12_final/record.rst). Until a routed database exists, the
-  sign-off checks that need it (equivalence, the final netlist's
-  gate-level simulation, clock-gating checks, port skew, power, IR drop,
-  DRC and LVS), the project checks on its layout, the hand-off views of
-  the gated design, the release run and release 1.0 are not done. A
-  partial `signoff run --only` on the synthesized netlist of the gated
-  RTL passed `bench` (16 of 16), `coverage` and `size`, and 12 of the 13
-  items of `gatesim` (the thirteenth needs the final database).
+  after the repair stage, no slew violation) and routed clean, but on
+  extracted parasitics setup is 132.1 ps short at SS, 88.0 ps after the
+  threshold-swap ECO, in the matcher's iteration loop, where a few nets
+  read far slower than on the global routes (runs/r12_final/record.rst,
+  section 7). Detailed routing took 2 hours 48 minutes, an hour of it
+  one worker on the seventh pass.
 - Mutants: 25 of 30 caught since the clock gates (bar 85%); three
   survivors hold a clock gate open, which changes no port value, and the
   bench may not reach inside the design. Survivors 1, 7 and 94 as before.
