@@ -8,11 +8,12 @@ matching. It returns grants with sequence numbers, egress notices and XOFF
 messages, and is configured over a 32-bit register ring on its own clock.
 The block is closed on ASAP7 at 850 MHz with routing on M1 to M7 only.
 
-<img src="runs/r06_full/final.png" width="260" alt="routed layout">
+<img src="runs/r12_final/final.png" width="260" alt="routed layout of run r12">
 
 ## Targets and results
 
-The layout figures below come from run r07: the frozen RTL of commit
+The picture above is run r12's routed layout of the gated RTL, which does
+not yet meet setup (see Closure since r07). The layout figures below come from run r07: the frozen RTL of commit
 68d1f30, taken to a routed GDS by the flow of commit 4ee4eaa (run r06) and
 finished by the threshold-swap ECO of commit e6826d4, then judged by one
 whole `signoff run` in both modes (runs/r06_full/record.rst; its figures
