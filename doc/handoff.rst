@@ -6,14 +6,18 @@ Inkberry-ARB Hand-off Report
 ========
 
 This report gives the figures of the block as handed off to chip
-integration. They come from run r07 (frozen RTL of commit 68d1f30, routed
-by the flow of commit 4ee4eaa in run r06, finished by the ECO of commit
-e6826d4) and its whole ``signoff run``; the run record is
-``runs/r06_full/record.rst``. They describe the upright outline and the
-RTL before the clock gates. The closure runs of the gated RTL in the turned
-outline (runs r10 to r12) have not produced a routed and signed-off
-database, so no views of it exist yet.
-The block is not signed off: the open items are in section 7.
+integration. The views of section 2 and their checks in section 6 are
+built by ``make handoff`` from the final database of run r12 (the gated
+RTL of commit 547154c in the turned outline, flow of commit 31e05a9,
+record ``runs/r12_final/record.rst``). That design is routed clean but
+misses setup at SS by 88.0 ps on the flow's extracted parasitics, so it
+is not signed off and these views are not yet the ones to integrate.
+The outline, grid, drop and timing figures of sections 3 to 5 are still
+run r07's (frozen RTL of commit 68d1f30, routed by the flow of commit
+4ee4eaa in run r06, finished by the ECO of commit e6826d4, record
+``runs/r06_full/record.rst``), whose whole ``signoff run`` is the last
+one recorded; they describe the upright outline and the RTL before the
+clock gates. The open items are in section 7.
 
 2 Views
 =======
@@ -104,7 +108,7 @@ flat timing should allow for that.
 
 ``make handoff`` ends with ``scripts/check_views.py``, which reads the
 views against each other and against the final DEF, and fails when an
-item fails or a view cannot be read. The figures below are from the r07
+item fails or a view cannot be read. The figures below are from the r12
 views. Supply pins are the LEF pins with USE POWER or USE GROUND (VDD,
 VSS). They are left out of the signal comparison, and another view may
 omit them or declare them as supplies, but not as signal pins. The port
@@ -119,41 +123,35 @@ view's setup arcs are scalar, so the driving cell does not enter, and
 clock to output is read at 5.76 fF, the first characterised load at or
 above the 5 fF of the func constraints.
 
-The items and their results on the r07 views are given below.
+The items and their results on the r12 views (``make handoff``,
+``logs/7_check_views.log``) are given below; every item passed.
 
 ====  ====================================  ==========================================
-Item  Compared                              Result on the r07 views
+Item  Compared                              Result on the r12 views
 ====  ====================================  ==========================================
-1     signal pin names and directions of    2,586 signal pins agree in every view
-      the LEF, the SS, TT and FF views
-      (buses by bit) and the netlist
-1     supply pins                           Failed on the views as first built: the
-                                            timing views declared VDD and VSS as
-                                            signal inputs. Passes once the supply
-                                            pins are taken out, as the timing view
-                                            step now does.
-2     LEF SIZE against the DIEAREA of       156.222 x 232.200 um in both
+1     signal pin names and directions of    2,586 signal pins agree in every view;
+      the LEF, the SS, TT and FF views      VDD and VSS are POWER and GROUND pins of
+      (buses by bit) and the netlist        the LEF and declared in no other view
+2     LEF SIZE against the DIEAREA of       232.2 x 156.06 um in both
       ``6_final.def``
-3     arrival inputs, setup                 300.1 of 646 ps (``arr_data[735]``)
-3     grant, XOFF and ``slot_sync``         531.2 of 706 ps (``xoff_data[14]``)
+3     arrival inputs, setup                 334.2 of 646 ps (``arr_data[404]``)
+3     grant, XOFF and ``slot_sync``         517.0 of 706 ps (``xoff_data[142]``)
       outputs, clock to output
-3     egress outputs, clock to output       271.2 of 586 ps (``egr_data[623]``)
-3     ring inputs, setup                    521.8 of 5,000 ps (``ring_in_sof``)
-3     ring outputs, clock to output         191.2 of 5,000 ps (``ring_out_data[9]``)
-4     func and shift constraints stand      Failed on the views as first built: both
-      alone and define both clocks          sourced the sign-off tool's file. Passes
-                                            on the views that the constraint step now
-                                            writes with the port delays resolved.
-5     scan flip-flops of the netlist and    12,958 ``SDF`` flip-flops (the sum of
-      ``scan_in``, ``scan_out`` [7:0]       the chain lengths in the integration
-                                            notes, section 7) and 8 plain
-                                            flip-flops. All 16 scan ports are
-                                            present.
+3     egress outputs, clock to output       304.2 of 586 ps (``egr_data[658]``)
+3     ring inputs, setup                    539.5 of 5,000 ps (``ring_in_sof``)
+3     ring outputs, clock to output         190.4 of 5,000 ps (``ring_out_data[17]``)
+4     func and shift constraints stand      both stand alone and define ``core_clk``
+      alone and define both clocks          and ``ring_clk``
+5     scan flip-flops of the netlist and    12,894 ``SDF`` flip-flops and 8 plain
+      ``scan_in``, ``scan_out`` [7:0]       flip-flops; all 16 scan ports present
 ====  ====================================  ==========================================
 
-The fixed views were checked by running the timing view step's supply pin
-removal on copies of r07's timing views and the constraint step on r07's
-database; ``make handoff`` itself was not run again on r07's database.
+On the r07 views, as first built, items 1 (the timing views declared VDD
+and VSS as signal inputs) and 4 (both constraint views sourced the
+sign-off tool's file) failed; the timing view step now takes the supply
+pins out and the constraint step writes the port delays resolved, and
+the r12 views are built that way.
+
 Not compared are the SPEF against the layout, the GDS against the LEF
 pin shapes and obstructions, the TT and FF views against the budgets,
 the scan ports against their shift-mode budget (no timing view is
@@ -163,10 +161,11 @@ to output, hold arcs included.
 7 Open items at hand-off
 ========================
 
-* No routed and signed-off design of the current RTL (gated, turned
-  outline, paired grid): runs r10 to r12 did not reach sign-off, so these
-  views are r07's and the design they describe is not the one the
-  repository now builds.
+* No signed-off design of the current RTL (gated, turned outline, paired
+  grid): run r12 is routed and its views are built and agree, but it
+  misses setup at SS by 88.0 ps after the threshold-swap ECO (record,
+  section 7), so the outline, grid, drop and timing figures above remain
+  run r07's.
 * Static IR drop, 32.0% and 33.3% against 3% in r07 (section 4); about
   9 to 10% at placement with every closure measure in (runs r08 and r11). Meeting
   the limit needs feed rows inside the outline at most 38.9 um apart,

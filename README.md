@@ -116,9 +116,9 @@ routes (-132.1 ps, 638 endpoints failing, against 43.5 ps of difference
 in r06), and the threshold-swap ECO brought it to -88.0 ps (total
 -484.7 ps) with SLVT at 4.4% of the cells; hold at FF is +5.9 ps. So
 the gated design has a routed GDS that does not yet meet setup.
-A whole `make signoff` of r12's final database, `make handoff` and the
-release run were started on it and had not ended when these figures
-were written.
+`make handoff` built every view from r12's final database and they all
+agree (`doc/handoff.rst`). A whole `make signoff` of that database and
+the release run had not ended when these figures were written.
 
 ## Closed and open
 
@@ -142,9 +142,11 @@ Closed:
   registers as sign-off (the scan ports' first and last chain registers
   had been left out).
 - Hand-off views with constraint views that stand alone and timing views
-  without supply pins, read against each other by
-  `scripts/check_views.py` in `make handoff` (all items pass on r07's
-  views rebuilt this way).
+  without supply pins, each timing view written in a session of its own,
+  read against each other by `scripts/check_views.py` in `make handoff`:
+  built from run r12's final database, every item passes (2,586 signal
+  pins, die size, port budgets, both constraint views, 12,894 scan
+  flip-flops); `doc/handoff.rst`, section 6.
 - Run r07: SIGNOFF OPEN on `ir` and `electrical` (runs/r06_full).
 
 Open (see `signoff/pending`):
