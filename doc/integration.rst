@@ -152,8 +152,10 @@ open and is listed in ``signoff/pending``.
 3.2 Sign-off figure
 -------------------
 
-No routed design of the gated RTL exists yet, so the sign-off drop of the
-block as specified here has not been measured. The last sign-off figures,
+No signed-off design of the gated RTL exists yet. Run r12 routed it, but
+its sign-off drop had not been recorded when this was written, so the
+drop of the block as specified here has not been measured by sign-off.
+The last sign-off figures,
 of run r07 (upright outline, single M7 straps, no clock gates), were
 224 mV (32.0%) on VDD and 233 mV (33.3%) on VSS.
 
@@ -175,9 +177,12 @@ ring_clk    100 MHz     10 ns       100 MHz     115.116
 
 Sign-off holds the clock arrival at every port register within 5% of the
 period of the port registers' mean arrival, which is 58.8 ps for
-``core_clk`` and 500 ps for ``ring_clk``. No routed design of the gated
-RTL exists yet. On estimated parasitics after the clock-tree stage of run
-r10, the ``core_clk`` registers arrive at about 362 ps at SS.
+``core_clk`` and 500 ps for ``ring_clk``. No signed-off design of the
+gated RTL exists yet. On estimated parasitics after the clock-tree stage of run
+r10, the ``core_clk`` registers arrive at about 362 ps at SS; in the SS
+timing view of run r12's routed design (not signed off) the ``core_clk``
+port registers' clock paths take 237.0 to 296.4 ps and the ``ring_clk``
+ones 80.1 to 89.2 ps (``scripts/check_views.py``).
 
 The previous routed run, r07, gave the figures below, with the spread
 given as the largest distance of a port register from the mean

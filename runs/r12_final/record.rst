@@ -256,27 +256,42 @@ so much slower than the global routes did (their routed length against
 their guides, and the via resistance of routes that climb to M6 and M7)
 was not measured in this session.
 
-7 Not run or not checked
+8 Sign-off, views and release run
+================================
+
+``make handoff`` built every view from r12's final database in sessions
+of their own (one a Liberty corner), and ``scripts/check_views.py``
+passed every item (``doc/handoff.rst``, section 6). A whole ``make
+signoff SIGNOFF_FLAGS=--record`` of the same database and ``signoff run
+signoff/inkberry_arb.toml --release`` (own output folder, four cores)
+were started at 09:51 and 09:55; when this record was written, ``lock``,
+``design``, ``size``, ``structure``, ``placement``, ``bench``, ``grid``,
+``equiv``, ``coverage``, ``crossings`` and ``lvs`` had passed in the
+first, and the timing, power, drop, DRC and routing checks were still
+running. Setup at SS cannot pass (section 7), so the verdict will not be
+SIGNOFF OPEN with only the drop row.
+
+9 Not run or not checked
 ========================
 
-No routed database of r12 exists yet, so no ECO, GDS, whole sign-off,
-project checks, hand-off views or release run were made from it; the
-hand-off views and the README's table remain run r07's. The static drop
-of r12 was not analysed again: its placement is r11's, whose figures
-stand (runs/r11_final/record.rst, section 3).
+The static drop of r12 was not analysed again with the flow's grid
+analysis: its placement is r11's, whose figures stand
+(runs/r11_final/record.rst, section 3). The positions of the markers
+that stalled the seventh pass were not read (the router writes its
+marker report only at its end, when none were left). The project checks
+(scan shift, four-state reset, layout, GDS layers, clock report) run
+after the sign-off run in ``make signoff`` and had not run.
 
-The positions of the markers that stall the last passes were not read,
-since the router writes its marker report only at its end; the side run
-writes one after every pass.
+10 Next
+=======
 
-8 Next
-======
-
-* Read the side run's marker reports and find what the dozen markers
-  that stall the last passes have in common (a macro's pin edge, a
-  clock net with its spacing rule, a crowded tile of the matcher); mend
-  the cause before the next detailed route rather than adding passes.
-* Judge setup on extracted parasitics of the routed design, and the
-  threshold-swap ECO's reach, before the whole sign-off.
-* Then the whole ``make signoff``, the project checks, ``make handoff``
-  and the release run on that database.
+* Find why extraction reads the matcher's long nets so much slower than
+  the global routes did: compare routed length and layers against the
+  guides, and the via resistance of routes that climb to M6 and M7, on
+  the worst path's three nets.
+* Mend that at its cause (a repair margin on the global routes that
+  matches the measured difference, or buffering of those nets), then
+  the ECO, the whole sign-off, the project checks, the views and the
+  release run on the database that meets setup.
+* The seventh pass of detailed routing took an hour on one worker: find
+  the net it searched, before the next run.
