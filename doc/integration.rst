@@ -180,9 +180,10 @@ period of the port registers' mean arrival, which is 58.8 ps for
 ``core_clk`` and 500 ps for ``ring_clk``. No signed-off design of the
 gated RTL exists yet. On estimated parasitics after the clock-tree stage of run
 r10, the ``core_clk`` registers arrive at about 362 ps at SS; in the SS
-timing view of run r12's routed design (not signed off) the ``core_clk``
-port registers' clock paths take 237.0 to 296.4 ps and the ``ring_clk``
-ones 80.1 to 89.2 ps (``scripts/check_views.py``).
+timing view of run r12's routed design (not signed off) the longest
+clock path to a ``core_clk`` input port register is 296.4 ps and the
+shortest to an output port register 237.0 ps; for ``ring_clk`` they are
+89.2 ps and 80.1 ps (``scripts/check_views.py``).
 
 The previous routed run, r07, gave the figures below, with the spread
 given as the largest distance of a port register from the mean
