@@ -152,10 +152,13 @@ open and is listed in ``signoff/pending``.
 3.2 Sign-off figure
 -------------------
 
-No signed-off design of the gated RTL exists yet. Run r12 routed it, but
-its sign-off drop had not been recorded when this was written, so the
-drop of the block as specified here has not been measured by sign-off.
-The last sign-off figures,
+Sign-off's drop of run r12's routed design of the gated RTL, fed only at
+the strap ends, is 70.2 mV (10.03%) on VDD at the bank 5 queue macro and
+75.3 mV (10.75%) on VSS at the bank 2 queue macro, about 10% above the
+flow's placement estimate of r11 (63.6 and 68.9 mV). With the same
+ratio the 38.9 um feed spacing would leave about 15.6 mV on VDD and
+14.9 mV on VSS, within the 21 mV limit; that is an estimate, not a
+sign-off figure. The earlier sign-off figures,
 of run r07 (upright outline, single M7 straps, no clock gates), were
 224 mV (32.0%) on VDD and 233 mV (33.3%) on VSS.
 

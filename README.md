@@ -150,8 +150,8 @@ Closed:
 - Run r07: SIGNOFF OPEN on `ir` and `electrical` (runs/r06_full).
 
 Open (see `signoff/pending`):
-- Static IR drop: about 9 to 10% at placement with every closure measure
-  in (runs r08 and r11) against 3%. It needs feed rows inside the outline at most
+- Static IR drop: 10.03% on VDD and 10.75% on VSS by sign-off on run
+  r12's routed database (r07: 32.0% and 33.3%), against 3%. It needs feed rows inside the outline at most
   38.9 um apart, which the seven-metal stack cannot give; the integration
   notes state it as a requirement on the chip plan.
 - A routed and signed-off design of the gated RTL. Run r12 met the
