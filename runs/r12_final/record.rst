@@ -264,12 +264,29 @@ of their own (one a Liberty corner), and ``scripts/check_views.py``
 passed every item (``doc/handoff.rst``, section 6). A whole ``make
 signoff SIGNOFF_FLAGS=--record`` of the same database and ``signoff run
 signoff/inkberry_arb.toml --release`` (own output folder, four cores)
-were started at 09:51 and 09:55; when this record was written, ``lock``,
-``design``, ``size``, ``structure``, ``placement``, ``bench``, ``grid``,
-``equiv``, ``coverage``, ``crossings`` and ``lvs`` had passed in the
-first, and the timing, power, drop, DRC and routing checks were still
-running. Setup at SS cannot pass (section 7), so the verdict will not be
-SIGNOFF OPEN with only the drop row.
+were started at 09:51 and 09:55. When this record was written the first
+had passed ``lock``, ``design``, ``size``, ``structure``, ``placement``,
+``bench``, ``grid``, ``equiv``, ``coverage``, ``crossings``, ``lvs``,
+``gatesim`` (24 of 24), ``rtl``, ``drc`` and ``power``; ``mutants`` and
+``ir`` were open on their pending rows, and the timing, clock and
+routing checks were still running. Setup at SS cannot pass (section 7),
+so the verdict will not be SIGNOFF OPEN with only the drop row.
+
+Sign-off's static drop of the routed gated design, fed only at the
+strap ends (the tool's lines):
+
+::
+
+    OPEN  ir           0 of 2 items passed, 1426 s
+            fail drop/VDD: 10.031 % (at most 3), 70.2 mV at bank[5].u_voq_bank.u_voq_ram.u_macro (211.81, 60.144)
+            fail drop/VSS: 10.751 % (at most 3), 75.3 mV at bank[2].u_voq_bank.u_voq_ram.u_macro (20.38, 96.48)
+
+Against run r07 (224 mV and 233 mV, 32.0% and 33.3%) the three
+attempts together take the drop down by a factor of 3.2 and 3.1. The
+routed figures are 10% and 9% above the flow's placement estimate of
+r11 (63.6 mV and 68.9 mV), about as r07's were; at that ratio the 38.9 um
+feed spacing of the integration notes would leave about 15.6 mV and
+14.9 mV, within the 21 mV limit (an estimate, not a sign-off figure).
 
 9 Not run or not checked
 ========================
