@@ -117,7 +117,9 @@ in r06), and the threshold-swap ECO brought it to -88.0 ps (total
 -484.7 ps) with SLVT at 4.4% of the cells; hold at FF is +5.9 ps. So
 the gated design has a routed GDS that does not yet meet setup.
 `make handoff` built every view from r12's final database and they all
-agree (`doc/handoff.rst`). A whole `make signoff` of that database and
+agree (`doc/handoff.rst`). Sign-off's static drop of the routed gated
+design is 10.03% on VDD and 10.75% on VSS with end feeds only (r07: 32.0%
+and 33.3%). A whole `make signoff` of that database and
 the release run had not ended when these figures were written.
 
 ## Closed and open
