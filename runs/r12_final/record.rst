@@ -267,10 +267,30 @@ signoff/inkberry_arb.toml --release`` (own output folder, four cores)
 were started at 09:51 and 09:55. When this record was written the first
 had passed ``lock``, ``design``, ``size``, ``structure``, ``placement``,
 ``bench``, ``grid``, ``equiv``, ``coverage``, ``crossings``, ``lvs``,
-``gatesim`` (24 of 24), ``rtl``, ``drc`` and ``power``; ``mutants`` and
-``ir`` were open on their pending rows, and the timing, clock and
-routing checks were still running. Setup at SS cannot pass (section 7),
-so the verdict will not be SIGNOFF OPEN with only the drop row.
+``gatesim`` (24 of 24), ``rtl``, ``drc``, ``power``, ``parasitics``,
+``macros`` and ``corners``; ``mutants`` and ``ir`` were open on their
+pending rows; ``routing``, ``clocks``, ``sdc``, ``constrained`` and
+``exceptions`` were still running. Two checks failed, so the verdict
+cannot be SIGNOFF OPEN:
+
+::
+
+    FAIL  electrical   1 of 13 items passed, 1071 s
+            fail slew/func/SS: 703 pins over; worst _126228_/B 0.3915 ns (at most 0.32), _126226_/B 0.3915 ns (at most 0.32)
+            fail capacitance/func/SS: 2 pins over; worst _133000_/Y 29.75 fF (at most 23.04), _135150_/Y 24.67 fF (at most 23.04)
+            fail slew/func/TT: 130 pins over; worst _126228_/B 0.4073 ns (at most 0.32), _126226_/B 0.4072 ns (at most 0.32)
+            fail slew/func/FF: 141 pins over; worst _126228_/B 0.4378 ns (at most 0.32), _126226_/B 0.4377 ns (at most 0.32)
+    FAIL  slack        41 of 42 items passed, 1075 s
+            fail setup/func/SS: -0.087713 ns (at least 0), u_matcher.request[21]_reg/QN to u_matcher.request[186]_reg/D; 18 of 26778 endpoints miss, by 0.4828 ns in all
+
+Sign-off's setup figure equals the flow's own (section 7: -87.7 ps on
+the same path); every other slack item, hold at every corner and both
+modes included, passed. The slew misses are the extracted nets of
+section 7 seen from sign-off: on the flow's global routes after the
+repair stage no pin was over the limit, so the same cause, nets that
+extraction reads much slower than the global routes, is behind both
+classes. The capacitance misses are two drivers, 2.5 fF and 6.7 fF
+over.
 
 Sign-off's static drop of the routed gated design, fed only at the
 strap ends (the tool's lines):

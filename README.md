@@ -117,10 +117,15 @@ in r06), and the threshold-swap ECO brought it to -88.0 ps (total
 -484.7 ps) with SLVT at 4.4% of the cells; hold at FF is +5.9 ps. So
 the gated design has a routed GDS that does not yet meet setup.
 `make handoff` built every view from r12's final database and they all
-agree (`doc/handoff.rst`). Sign-off's static drop of the routed gated
-design is 10.03% on VDD and 10.75% on VSS with end feeds only (r07: 32.0%
-and 33.3%). A whole `make signoff` of that database and
-the release run had not ended when these figures were written.
+agree (`doc/handoff.rst`). The whole `make signoff` of that database had
+not ended when these figures were written; of its checks, `slack` fails
+on setup at SS (-87.7 ps, 18 endpoints, the flow's own figure; hold
+passes at every corner), `electrical` fails on slew (703 pins over
+0.32 ns at SS, worst 0.39 ns) and on two pins' capacitance, `ir` is open
+at 10.03% on VDD and 10.75% on VSS with end feeds only (r07: 32.0% and
+33.3%), `mutants` is open at 25 of 30, and 19 other checks passed,
+LVS, DRC, equivalence and gate-level simulation among them. The release
+run had not ended either.
 
 ## Closed and open
 
