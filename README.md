@@ -123,7 +123,7 @@ on setup at SS (-87.7 ps, 18 endpoints, the flow's own figure; hold
 passes at every corner), `electrical` fails on slew (703 pins over
 0.32 ns at SS, worst 0.39 ns) and on two pins' capacitance, `ir` is open
 at 10.03% on VDD and 10.75% on VSS with end feeds only (r07: 32.0% and
-33.3%), `mutants` is open at 25 of 30, and 19 other checks passed,
+33.3%), `mutants` is open at 25 of 30, and 18 other checks passed,
 LVS, DRC, equivalence and gate-level simulation among them. The release
 run had not ended either.
 
