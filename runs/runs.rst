@@ -24,7 +24,7 @@ r08    r07's netlist, flow 728b894  grid anal.  not run    not run        not ru
 r09    r07's netlist, flow e0415c7  clock tree  +30.8      0.0            not run      0.194      .          .          19,377
 r10    RTL 547154c, flow 7c24318    global rt.  +32.2      0.0            +10.9        not clear  .          .          19,434
 r11    RTL 547154c, flow ed2a23a    global rt.  -348.1     -29,644.2      +1.9         0          .          .          19,365
-r12    RTL 547154c, flow 31e05a9    ECO         -88.0      -484.7         +5.9         0          0          104,277    19,365
+r12    RTL 547154c, flow 31e05a9    sign-off    -87.7      -482.8         +6.5         0          0          104,924    20,437
 =====  ===========================  ==========  =========  =============  ===========  =========  =========  =========  ============
 
 Cells are the synthesized netlist's for r01 and the placed design's,
@@ -44,13 +44,13 @@ slack is placement's. Run r10 was stopped in global routing with its
 overflow not cleared; its slack and hold are the clock-tree stage's on
 estimated parasitics, and its area is the placed design's. For run r11 slack and hold are on global routes with propagated
 clocks and estimated parasitics, overflow is global routing's after its
-congestion iterations, and area is the placed design's. For run r12 slack
-and hold are the ECO stage's on parasitics extracted by the flow from the
-routed layout (-11.5 ps, -26.8 ps and +10.1 ps on global routes after the
-repair stage), overflow is that of global routing and its incremental
-re-routes, DRC is the count left by the detailed router, cells are the
-ECO stage's count of standard cells without fill, and area is the placed
-design's (r11's placement).
+congestion iterations, and area is the placed design's. For run r12, as
+for r06 and r07, slack, hold, cells and area are sign-off's on parasitics
+extracted from the routed layout (-11.5 ps, -26.8 ps and +10.1 ps on
+global routes after the repair stage), overflow is that of global
+routing and its incremental re-routes, and DRC is the count left by the
+detailed router. Its whole sign-off gave SIGNOFF FAIL on ``slack`` and
+``electrical``.
 
 2 Records
 =========
@@ -82,4 +82,6 @@ design's (r11's placement).
   global-route parasitics with a re-route that takes the same options
   (setup -11.5 ps, hold +10.1 ps on global routes), and detailed routing.
   Detailed routing ended clean after nine passes; on extracted
-  parasitics setup is 132.1 ps short, 88.0 ps after the ECO.
+  parasitics setup is 132.1 ps short, 88.0 ps after the ECO; the whole
+  sign-off fails on setup and slew, with the drop at 10.03% and 10.75%
+  and the hand-off views built and in agreement.

@@ -261,17 +261,16 @@ was not measured in this session.
 
 ``make handoff`` built every view from r12's final database in sessions
 of their own (one a Liberty corner), and ``scripts/check_views.py``
-passed every item (``doc/handoff.rst``, section 6). A whole ``make
-signoff SIGNOFF_FLAGS=--record`` of the same database and ``signoff run
-signoff/inkberry_arb.toml --release`` (own output folder, four cores)
-were started at 09:51 and 09:55. When this record was written the first
-had passed ``lock``, ``design``, ``size``, ``structure``, ``placement``,
-``bench``, ``grid``, ``equiv``, ``coverage``, ``crossings``, ``lvs``,
-``gatesim`` (24 of 24), ``rtl``, ``drc``, ``power``, ``parasitics``,
-``macros`` and ``corners``; ``mutants`` and ``ir`` were open on their
-pending rows; ``routing``, ``clocks``, ``sdc``, ``constrained`` and
-``exceptions`` were still running. Two checks failed, so the verdict
-cannot be SIGNOFF OPEN:
+passed every item (``doc/handoff.rst``, section 6). One whole ``make
+signoff SIGNOFF_FLAGS=--record`` of the same database (started 09:51 at
+commit a6070a9, whose flow files are those of 31e05a9; 4,032 s for its
+longest check, ``routing``) gave:
+
+::
+
+    SIGNOFF FAIL inkberry_arb (not signed off): 24 passed; failed: slack, electrical; open: mutants, ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The two failed classes, in the tool's lines:
 
 ::
 
@@ -284,13 +283,59 @@ cannot be SIGNOFF OPEN:
             fail setup/func/SS: -0.087713 ns (at least 0), u_matcher.request[21]_reg/QN to u_matcher.request[186]_reg/D; 18 of 26778 endpoints miss, by 0.4828 ns in all
 
 Sign-off's setup figure equals the flow's own (section 7: -87.7 ps on
-the same path); every other slack item, hold at every corner and both
-modes included, passed. The slew misses are the extracted nets of
-section 7 seen from sign-off: on the flow's global routes after the
-repair stage no pin was over the limit, so the same cause, nets that
-extraction reads much slower than the global routes, is behind both
-classes. The capacitance misses are two drivers, 2.5 fF and 6.7 fF
-over.
+the same path); every other slack item passed: hold +6.5 ps at FF,
++9.1 ps at TT and +13.5 ps at SS, shift-mode setup +120.8 ps. The slew
+misses are the extracted nets of section 7 seen from sign-off: on the
+flow's global routes after the repair stage no pin was over the limit,
+so the same cause, nets that extraction reads much slower than the
+global routes, is behind both classes. The capacitance misses are two
+drivers, 2.5 fF and 6.7 fF over.
+
+Before and after against run r07 (both by sign-off):
+
+===============================  ==================  ==================
+Figure                           r07                 r12
+===============================  ==================  ==================
+setup at SS                      +10.5 ps            -87.7 ps
+hold at FF                       +0.5 ps             +6.5 ps
+slew over 0.32 ns at SS          15 tie-net pins     703 pins
+                                 (2.99 ns)           (0.39 ns)
+static drop VDD / VSS            32.0% / 33.3%       10.03% / 10.75%
+power at TT                      144.7 mW            113.1 mW
+                                 (macros 110.2)      (macros 78.3)
+port skew, core_clk, SS          16.7 ps             23.9 ps
+clock insertion, SS              300 ps              314 ps
+wire                             852,568 um          979,691 um
+cells (sign-off's count)         101,994             104,924
+===============================  ==================  ==================
+
+The other 24 checks passed: ``lock``, ``design``, ``size``,
+``structure``, ``placement``, ``bench``, ``grid``, ``equiv``,
+``coverage``, ``crossings``, ``lvs``, ``parasitics``, ``macros``,
+``corners``, ``gatesim`` (24 of 24), ``rtl``, ``drc``, ``power``,
+``exceptions``, ``clocks``, ``constrained``, ``sdc``, ``routing`` and
+``goals``. The figures are in ``runs/signoff.csv`` (written by
+``--record``).
+
+The project checks that ``make signoff`` runs after the sign-off run all
+passed on the same database: four-state reset (``scripts/xcheck.sh``),
+scan shift through all 8 chains of the routed netlist
+(``scripts/scan_shift.sh``), and the layout, GDS and clock checks:
+
+::
+
+    utilization_pct          59.67             -  PASS
+    slvt_share_pct            4.35       <=28.00  PASS  (4564 of 104924 cells)
+    grid_tracks_M6_pct       11.25       <=15.00  PASS  (46 straps over 2371 tracks)
+    grid_tracks_M7_pct       21.79       <=25.00  PASS  (86 straps over 3561 tracks)
+    shapes_M8                    0             0  PASS  (not in the technology)
+    shapes_M9                    0             0  PASS  (not in the technology)
+    core_clk   ss          2447      302.0      317.2      338.1       36.1       20.9       58.8  PASS
+    ring_clk   ss           116      100.6      102.7      105.2        4.6        2.5      500.0  PASS
+
+``signoff run signoff/inkberry_arb.toml --release`` (own output folder,
+four cores) was started at 09:55 beside it and had not ended when this
+record was written.
 
 Sign-off's static drop of the routed gated design, fed only at the
 strap ends (the tool's lines):
@@ -315,9 +360,8 @@ The static drop of r12 was not analysed again with the flow's grid
 analysis: its placement is r11's, whose figures stand
 (runs/r11_final/record.rst, section 3). The positions of the markers
 that stalled the seventh pass were not read (the router writes its
-marker report only at its end, when none were left). The project checks
-(scan shift, four-state reset, layout, GDS layers, clock report) run
-after the sign-off run in ``make signoff`` and had not run.
+marker report only at its end, when none were left). ``scripts/clock_report.tcl`` counts 2,447 ``core_clk`` port registers
+on r12; that count was not compared with sign-off's.
 
 10 Next
 =======

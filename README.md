@@ -6,48 +6,55 @@ virtual output queues held in eight SRAM banks, honouring calendar (TDM)
 reservations first and filling the slot by five iterations of round-robin
 matching. It returns grants with sequence numbers, egress notices and XOFF
 messages, and is configured over a 32-bit register ring on its own clock.
-The block is closed on ASAP7 at 850 MHz with routing on M1 to M7 only.
+The block is built for ASAP7 at 850 MHz with routing on M1 to M7 only.
 
 <img src="runs/r12_final/final.png" width="260" alt="routed layout of run r12">
 
 ## Targets and results
 
-The picture above is run r12's routed layout of the gated RTL, which does
-not yet meet setup (see Closure since r07). The layout figures below come from run r07: the frozen RTL of commit
-68d1f30, taken to a routed GDS by the flow of commit 4ee4eaa (run r06) and
-finished by the threshold-swap ECO of commit e6826d4, then judged by one
-whole `signoff run` in both modes (runs/r06_full/record.rst; its figures
-are in runs/signoff.csv). Bench and coverage figures come from the same
-run's sign-off. Its verdict is SIGNOFF OPEN: 26 checks passed, and `ir`
-and `electrical` failed, both listed in `signoff/pending`.
+The figures below come from run r12 (runs/r12_final/record.rst): the
+gated RTL frozen at commit 547154c in the turned outline, taken to a
+routed GDS by the flow of commit 31e05a9 (synthesis to the clock-tree
+stage are run r11's, whose stamps did not change) and judged by one whole
+`make signoff` at commit a6070a9, whose flow files are the same; the
+sign-off figures are in runs/signoff.csv. The picture above is that
+routed layout. The verdict is SIGNOFF FAIL: 24 checks passed, `slack`
+(setup at SS) and `electrical` (slew) failed, and `ir` and `mutants` are
+open on their rows in `signoff/pending`. The design is not signed off
+and release 1.0 is not cut.
 
-| Target | Specification | Measured (r07) | Source |
+| Target | Specification | Measured (r12) | Source |
 |---|---|---|---|
 | Throughput, cycles between matchings | 10 | 10 | sign-off `bench`, run `workload` |
 | Throughput, lowest port | 217.6 Gb/s | 217.69 Gb/s | sign-off `bench`, run `workload` |
-| Setup at SS, 0.63 V, 100 C, 1.176 ns | slack >= 0 | +10.5 ps (r06 before the ECO: -46.5 ps on 18 endpoints) | sign-off `slack` |
-| Hold at every corner | slack >= 0 | +0.5 ps at FF, +8.8 ps at TT, +19.4 ps at SS | sign-off `slack` |
-| Slew | <= 0.32 ns | 2.99 ns on 15 tie-net pins, every corner; all other pins met | sign-off `electrical` |
-| Clock skew at port registers | within 5% of the period of their mean (58.8 ps) | 16.7 ps at SS | sign-off `clocks` |
-| Clock insertion delay and skew | reported | insertion 300 ps at SS (185 ps at FF), skew 30.9 ps, clock pin slew 23.9 ps at TT (limit 60) | sign-off `clocks`, `scripts/clock_report.tcl` |
-| Utilization | 55% at floorplan | 54.97% at floorplan, 58.38% routed | `scripts/check_layout.py` |
-| SLVT share of cells | <= 28% | 0.91% (924 of 101,994 cells) | `scripts/check_layout.py` |
-| Grid track share M6 / M7 | <= 15% / 25% | 6.71% / 11.66% of tracks | `scripts/check_layout.py` |
-| Static IR drop per rail | <= 3% | 32.0% on VDD, 33.3% on VSS | sign-off `ir` |
+| Setup at SS, 0.63 V, 100 C, 1.176 ns | slack >= 0 | **-87.7 ps** on 18 endpoints of the matcher's iteration loop (-482.8 ps in all); shift mode +120.8 ps | sign-off `slack` |
+| Hold at every corner | slack >= 0 | +6.5 ps at FF, +9.1 ps at TT, +13.5 ps at SS | sign-off `slack` |
+| Slew | <= 0.32 ns | **703 pins over at SS** (worst 0.39 ns), 130 at TT, 141 at FF | sign-off `electrical` |
+| Capacitance | Liberty limits | **2 pins over** (29.8 fF and 24.7 fF against 23.0 fF at SS) | sign-off `electrical` |
+| Clock skew at port registers | within 5% of the period of their mean (58.8 ps) | 23.9 ps at SS | sign-off `clocks` |
+| Clock insertion delay and skew | reported | insertion 314 ps at SS (191 ps at FF), skew 44.3 ps, clock pin slew 19.0 ps at TT (limit 60) | sign-off `clocks`, `scripts/clock_report.tcl` |
+| Utilization | 55% at floorplan | 59.67% routed | `scripts/check_layout.py` |
+| SLVT share of cells | <= 28% | 4.35% (4,564 of 104,924 cells) | `scripts/check_layout.py` |
+| Grid track share M6 / M7 | <= 15% / 25% | 11.25% / 21.79% of tracks | `scripts/check_layout.py` |
+| Static IR drop per rail | <= 3% | **10.03% on VDD, 10.75% on VSS** (r07: 32.0% and 33.3%) | sign-off `ir` |
 | Shapes on M8, M9 and their vias | none | none in the database or the GDS | `scripts/check_layout.py`, `scripts/check_gds.py` |
-| DRC, LVS, antenna, routing | clean | routing 0 markers, 0 opens, 0 shorts; DRC deck passed (31,549 markers in 17 rules that stock blocks break, not judged); LVS passed by tracing (the kit has no LVS deck); antenna not applicable (the kit has no antenna rules) | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| Power at TT, `workload` run | reported | 144.7 mW (macros 110.2 mW, clock 13.2 mW, leakage 1.9 mW) | sign-off `power` |
+| DRC, LVS, antenna, routing | clean | routing 0 markers; DRC deck passed (67,838 markers in 15 rules that stock blocks break, not judged); LVS passed by tracing (the kit has no LVS deck); antenna not applicable (the kit has no antenna rules) | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| Power at TT, `workload` run | reported | 113.1 mW (macros 78.3 mW, clock 12.8 mW, leakage 2.0 mW); r07 144.7 mW | sign-off `power` |
 | Coverage, lines and branches | 90% | 99.7% and 99.6% | sign-off `coverage` |
-| Die outline | 1.5:1, fixed at freeze | 156.222 x 232.200 um (36,274.7 um2) | sign-off `goals` |
+| Die outline | 1.5:1, goal 36,275 um2 | 232.200 x 156.060 um (36,237.1 um2) | sign-off `goals` |
 
 The design is one flat level, so sign-off's own timing is its flat
 timing. The project's own checks (`scripts/`) cover what sign-off does not
 measure: scan shift through every chain, four-state reset, utilization,
 SLVT share, grid track share, M8/M9 absence, and skew and insertion delay;
-`scripts/selftest.sh` shows each failing on a bad input. In r07 every
-project check passed: four-state reset (`scripts/xcheck.sh`), scan shift
-through all 8 chains of the routed netlist (`scripts/scan_shift.sh`),
-layout, GDS layers and the clock report.
+`scripts/selftest.sh` shows each failing on a bad input. On r12's final
+database every project check passed, run by `make signoff` after the
+sign-off run: four-state reset (`scripts/xcheck.sh`), scan shift through
+all 8 chains of the routed netlist (`scripts/scan_shift.sh`), layout,
+GDS layers and the clock report. The last signed run before the clock
+gates, r07 (RTL 68d1f30), was SIGNOFF OPEN on `ir` and `electrical`
+(tie-net slew) with setup +10.5 ps and hold +0.5 ps at FF
+(runs/r06_full/record.rst).
 
 ## Closure since r07
 
@@ -117,15 +124,16 @@ in r06), and the threshold-swap ECO brought it to -88.0 ps (total
 -484.7 ps) with SLVT at 4.4% of the cells; hold at FF is +5.9 ps. So
 the gated design has a routed GDS that does not yet meet setup.
 `make handoff` built every view from r12's final database and they all
-agree (`doc/handoff.rst`). The whole `make signoff` of that database had
-not ended when these figures were written; of its checks, `slack` fails
-on setup at SS (-87.7 ps, 18 endpoints, the flow's own figure; hold
-passes at every corner), `electrical` fails on slew (703 pins over
-0.32 ns at SS, worst 0.39 ns) and on two pins' capacitance, `ir` is open
-at 10.03% on VDD and 10.75% on VSS with end feeds only (r07: 32.0% and
-33.3%), `mutants` is open at 25 of 30, and 18 other checks passed,
-LVS, DRC, equivalence and gate-level simulation among them. The release
-run had not ended either.
+agree (`doc/handoff.rst`). The whole `make signoff` of that database
+gave SIGNOFF FAIL: `slack` fails on setup at SS (-87.7 ps, 18 endpoints,
+the flow's own figure; hold passes at every corner, +6.5 ps at FF),
+`electrical` fails on slew (703 pins over 0.32 ns at SS, worst 0.39 ns)
+and on two pins' capacitance, `ir` is open at 10.03% on VDD and 10.75% on
+VSS with end feeds only (r07: 32.0% and 33.3%), `mutants` is open at 25
+of 30, and the other 24 checks passed, LVS, DRC, routing, equivalence,
+gate-level simulation, clocks and power among them. Every project check
+passed on the same database. The release run had not ended when these
+figures were written.
 
 ## Closed and open
 
@@ -145,9 +153,10 @@ Closed:
   grid analysis (`make ir_place`), and placement driven by the global
   router's congestion, with which global routing of the gated design
   clears its overflow (run r11).
-- `scripts/clock_report.tcl` counts the same 2,448 `core_clk` port
-  registers as sign-off (the scan ports' first and last chain registers
-  had been left out).
+- `scripts/clock_report.tcl` counted the same 2,448 `core_clk` port
+  registers as sign-off on r07's database (the scan ports' first and last
+  chain registers had been left out); on r12's it counts 2,447, not
+  compared with sign-off's count.
 - Hand-off views with constraint views that stand alone and timing views
   without supply pins, each timing view written in a session of its own,
   read against each other by `scripts/check_views.py` in `make handoff`:
@@ -155,20 +164,30 @@ Closed:
   pins, die size, port budgets, both constraint views, 12,894 scan
   flip-flops); `doc/handoff.rst`, section 6.
 - Run r07: SIGNOFF OPEN on `ir` and `electrical` (runs/r06_full).
+- Run r12, the gated design routed clean: 24 sign-off checks pass, LVS,
+  DRC, routing, equivalence, gate-level simulation, clocks and power among
+  them, hold +6.5 ps at FF, and every project check passes.
 
 Open (see `signoff/pending`):
 - Static IR drop: 10.03% on VDD and 10.75% on VSS by sign-off on run
   r12's routed database (r07: 32.0% and 33.3%), against 3%. It needs feed rows inside the outline at most
   38.9 um apart, which the seven-metal stack cannot give; the integration
   notes state it as a requirement on the chip plan.
-- A routed and signed-off design of the gated RTL. Run r12 met the
-  global-route timing that r11 missed (setup -11.5 ps and hold +10.1 ps
-  after the repair stage, no slew violation) and routed clean, but on
-  extracted parasitics setup is 132.1 ps short at SS, 88.0 ps after the
-  threshold-swap ECO, in the matcher's iteration loop, where a few nets
-  read far slower than on the global routes (runs/r12_final/record.rst,
-  section 7). Detailed routing took 2 hours 48 minutes, an hour of it
-  one worker on the seventh pass.
+- Setup and slew of the gated design: run r12's whole sign-off fails
+  `slack` (setup at SS -87.7 ps on 18 endpoints of the matcher's
+  iteration loop) and `electrical` (703 pins over the slew limit at SS,
+  two over their capacitance limit). Run r12 met the global-route timing
+  that r11 missed (setup -11.5 ps, hold +10.1 ps after the repair stage,
+  no slew violation) and routed clean, but extraction reads a few long
+  nets far slower than the global routes did (setup 132.1 ps short before
+  the threshold-swap ECO; runs/r12_final/record.rst, section 7). The
+  cause was not measured yet. Until it is mended there is no signed-off
+  database, the hand-off views describe a design that misses setup, and
+  release 1.0 is not cut.
+- Release run (`signoff run ... --release`) on r12's database: started,
+  not ended when these figures were written.
+- Detailed routing took 2 hours 48 minutes in r12, an hour of it one
+  worker on the seventh pass; the net it searched was not identified.
 - Mutants: 25 of 30 caught since the clock gates (bar 85%); three
   survivors hold a clock gate open, which changes no port value, and the
   bench may not reach inside the design. Survivors 1, 7 and 94 as before.
