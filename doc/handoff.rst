@@ -6,18 +6,14 @@ Inkberry-ARB Hand-off Report
 ========
 
 This report gives the figures of the block as handed off to chip
-integration. The views of section 2 and their checks in section 6 are
-built by ``make handoff`` from the final database of run r12 (the gated
+integration. Every figure and view here comes from run r12 (the gated
 RTL of commit 547154c in the turned outline, flow of commit 31e05a9,
-record ``runs/r12_final/record.rst``). That design is routed clean but
-misses setup at SS by 88.0 ps on the flow's extracted parasitics, so it
-is not signed off and these views are not yet the ones to integrate.
-The outline, grid, drop and timing figures of sections 3 to 5 are still
-run r07's (frozen RTL of commit 68d1f30, routed by the flow of commit
-4ee4eaa in run r06, finished by the ECO of commit e6826d4, record
-``runs/r06_full/record.rst``), whose whole ``signoff run`` is the last
-one recorded; they describe the upright outline and the RTL before the
-clock gates. The open items are in section 7.
+record ``runs/r12_final/record.rst``), built by ``make handoff`` from
+its final database and judged by one whole ``make signoff``. That design
+is routed clean but its sign-off fails on setup at SS (-87.7 ps) and on
+slew (703 pins over the limit), and its static drop is open, so it is
+not signed off and these views are not yet the ones to integrate. The
+open items are in section 7.
 
 2 Views
 =======
@@ -43,65 +39,68 @@ clock port's driving cell, so that no arc carries the chip's driver.
 3 Outline and layers
 ====================
 
-Die 156.222 x 232.200 um (36,274.7 um2), core 151.902 x 227.880 um.
-Signal routing uses M2 to M7; the GDS has no shape on M8, M9 or their
-vias (``scripts/check_gds.py``), so the chip may route over the block on
-those layers.
+Run r12: die 232.200 x 156.060 um (36,237.1 um2), core 227.880 x
+151.740 um. Signal routing uses M2 to M7; the GDS has no shape on M8, M9
+or their vias (``scripts/check_gds.py``), so the chip may route over the
+block on those layers.
 
 4 Power grid
 ============
 
-M1 and M2 follow-pin rails, M5 straps, M6 straps and M7 straps, with one
-VDD and one VSS M7 strap every 10.8 um on the chip grid (VDD at
-x = 2.70 + k * 10.8 um, VSS 5.4 um later). Share of each layer's routing
-tracks that the grid takes (``scripts/check_layout.py`` on the final
-database):
+M1 and M2 follow-pin rails, 0.216 um M5 straps, 0.416 um M6 straps and
+0.416 um M7 straps in pairs, 0.54 um either side of each chip grid line,
+VDD at x = 2.7 + k * 10.8 um and VSS 5.4 um later. Share of each layer's
+routing tracks that the grid takes (``scripts/check_layout.py`` on r12's
+final database; M3 and M4 carry no grid):
 
-======  =============  ==========  ==========
-Layer   Straps         Tracks      Limit
-======  =============  ==========  ==========
-M6      48 wires       6.71%       15%
-M7      29 wires       11.66%      25%
-======  =============  ==========  ==========
+======  ==============  ==========  ==========
+Layer   Straps          Tracks      Limit
+======  ==============  ==========  ==========
+M1      2,597 wires     20.50%      none
+M2      2,597 wires     11.01%      none
+M5      298 wires       15.17%      none
+M6      46 wires        11.25%      15%
+M7      86 wires        21.79%      25%
+======  ==============  ==========  ==========
 
-Static IR drop by sign-off, with the chip's feeds at both ends of every M7
-strap (58 points), each calendar macro at 3 mW and each queue macro at
-5 mW, at the ``workload`` run's power (144.7 mW at TT, 110.2 mW of it in
-the macros):
+Static IR drop by sign-off on r12's routed database, with the chip's
+feeds only at both ends of every M7 strap (88 VDD and 84 VSS points of
+``power.sources``), each calendar macro at its Liberty power plus 3 mW
+and each queue macro at its Liberty power plus 5 mW, at the ``workload``
+run's power (113.1 mW at TT, 78.3 mW of it in the macros):
 
-======  ==============  ============  ==========
-Rail    Worst drop      Average drop  Limit
-======  ==============  ============  ==========
-VDD     224 mV, 32.0%   139 mV        3% (21 mV)
-VSS     233 mV, 33.3%   148 mV        3% (21 mV)
-======  ==============  ============  ==========
+======  ===============================================  ==========
+Rail    Worst drop                                       Limit
+======  ===============================================  ==========
+VDD     70.2 mV, 10.03%, at the bank 5 queue macro       3% (21 mV)
+VSS     75.3 mV, 10.75%, at the bank 2 queue macro       3% (21 mV)
+======  ===============================================  ==========
 
-The worst point of both rails is at the bank 2 queue macro, about
-(20.4, 144.4) um.
-
-The limit is 3% per rail. The drop is spread over the whole grid, since
-each strap is fed only at the block's edges, 232 um apart; meeting the
-limit needs feed points inside the outline (specification, section 11.3).
+Run r07 (upright outline, single M7 straps, no clock gates) gave 224 mV
+and 233 mV. Meeting the limit needs feed rows inside the outline at most
+38.9 um apart (integration notes, section 3); the average drop was not
+read.
 
 5 Clocks and timing
 ===================
 
-Sign-off of r07, extracted parasitics, at the specification's corners:
+Sign-off of r12, extracted parasitics, at the specification's corners:
 
 ===============================  ==========  ==========  ==========
 Figure                           SS          TT          FF
 ===============================  ==========  ==========  ==========
-setup WNS, func (ps)             +10.5       +301.3      +396.8
-hold WNS, func and shift (ps)    +19.4       +8.8        +0.5
-mean clock arrival, core (ps)    300         226         185
-mean clock arrival, ring (ps)    76          57          47
+setup WNS, func (ps)             -87.7       +183.1      +327.2
+hold WNS, func and shift (ps)    +13.5       +9.1        +6.5
+mean clock arrival, core (ps)    314         236         191
+mean clock arrival, ring (ps)    102         77          63
 ===============================  ==========  ==========  ==========
 
-Port registers of ``core_clk`` lie within 16.7 ps of their mean arrival
-at SS (limit 58.8 ps), clock skew is 30.9 ps and clock pin slew 23.9 ps
-at TT. Port budgets count from the mean arrival, as section 2 of the
-integration notes states. Hold at FF is met by only 0.5 ps; the chip's
-flat timing should allow for that.
+Setup at SS misses on 18 endpoints of the matcher's iteration loop
+(``runs/r12_final/record.rst``, sections 7 and 8), so these figures
+describe a design that is not signed off. Port registers of ``core_clk``
+lie within 23.9 ps of their mean arrival at SS (limit 58.8 ps), clock
+skew is 44.3 ps and clock pin slew 19.0 ps at TT. Port budgets count
+from the mean arrival, as section 2 of the integration notes states.
 
 6 Views read against each other
 ===============================
@@ -161,16 +160,13 @@ to output, hold arcs included.
 7 Open items at hand-off
 ========================
 
-* No signed-off design of the current RTL (gated, turned outline, paired
-  grid): run r12 is routed and its views are built and agree, but it
-  misses setup at SS by 88.0 ps after the threshold-swap ECO (record,
-  section 7), so the outline, grid, drop and timing figures above remain
-  run r07's.
-* Static IR drop, 32.0% and 33.3% against 3% in r07 (section 4); about
-  9 to 10% at placement with every closure measure in (runs r08 and r11). Meeting
-  the limit needs feed rows inside the outline at most 38.9 um apart,
-  which the chip plan must provide (integration notes, section 3).
-* In r07, slew of up to 2.99 ns on 15 pins of the two tie nets, which the
-  flow now splits into one tie cell for each constant pin (664 in r10).
-* In r07, hold at FF with 0.5 ps of slack; the flow now repairs hold with
-  a 15 ps margin.
+* No signed-off design of the current RTL: run r12's sign-off fails on
+  setup at SS (-87.7 ps on 18 endpoints) and on slew (703 pins over
+  0.32 ns at SS); both were met on the flow's global routes and miss on
+  extracted parasitics, and why extraction reads those nets so much
+  slower was not measured yet (record, sections 7 and 8).
+* Static IR drop, 10.03% and 10.75% against 3% (section 4). Meeting the
+  limit needs feed rows inside the outline at most 38.9 um apart, which
+  the chip plan must provide (integration notes, section 3).
+* The release run on r12's database had not ended when this report was
+  written.

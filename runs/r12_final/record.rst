@@ -285,10 +285,9 @@ The two failed classes, in the tool's lines:
 Sign-off's setup figure equals the flow's own (section 7: -87.7 ps on
 the same path); every other slack item passed: hold +6.5 ps at FF,
 +9.1 ps at TT and +13.5 ps at SS, shift-mode setup +120.8 ps. The slew
-misses are the extracted nets of section 7 seen from sign-off: on the
-flow's global routes after the repair stage no pin was over the limit,
-so the same cause, nets that extraction reads much slower than the
-global routes, is behind both classes. The capacitance misses are two
+misses appear only on extracted parasitics: on the flow's global routes
+after the repair stage no pin was over the limit. That the cause is the
+one behind the setup miss of section 7 is likely but was not measured. The capacitance misses are two
 drivers, 2.5 fF and 6.7 fF over.
 
 Before and after against run r07 (both by sign-off):
