@@ -168,5 +168,6 @@ to output, hold arcs included.
 * Static IR drop, 10.03% and 10.75% against 3% (section 4). Meeting the
   limit needs feed rows inside the outline at most 38.9 um apart, which
   the chip plan must provide (integration notes, section 3).
-* The release run on r12's database had not ended when this report was
-  written.
+* The release run on r12's database (``signoff run
+  signoff/inkberry_arb.toml --release``) gave SIGNOFF FAIL on ``slack``,
+  ``electrical``, ``ir`` and ``mutants``; release 1.0 is not cut.

@@ -333,8 +333,19 @@ scan shift through all 8 chains of the routed netlist
     ring_clk   ss           116      100.6      102.7      105.2        4.6        2.5      500.0  PASS
 
 ``signoff run signoff/inkberry_arb.toml --release`` (own output folder,
-four cores) was started at 09:55 beside it and had not ended when this
-record was written.
+four cores, started at 09:55 beside it) applied the release bars, under
+which an open item fails:
+
+::
+
+    FAIL  electrical   1 of 13 items passed, 1804 s
+    FAIL  slack        41 of 42 items passed, 1807 s
+    FAIL  ir           0 of 2 items passed, 2385 s
+    FAIL  mutants      1 of 2 items passed, 3964 s
+    SIGNOFF FAIL inkberry_arb (not signed off): 25 passed; failed: mutants, ir, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its failures are the whole run's two failed classes and its two open
+rows, with the same figures.
 
 Sign-off's static drop of the routed gated design, fed only at the
 strap ends (the tool's lines):

@@ -132,8 +132,9 @@ and on two pins' capacitance, `ir` is open at 10.03% on VDD and 10.75% on
 VSS with end feeds only (r07: 32.0% and 33.3%), `mutants` is open at 25
 of 30, and the other 24 checks passed, LVS, DRC, routing, equivalence,
 gate-level simulation, clocks and power among them. Every project check
-passed on the same database. The release run had not ended when these
-figures were written.
+passed on the same database. The release run (`signoff run
+signoff/inkberry_arb.toml --release`) on the same database gave SIGNOFF
+FAIL on `slack`, `electrical`, `ir` and `mutants`, 25 checks passing.
 
 ## Closed and open
 
@@ -184,8 +185,8 @@ Open (see `signoff/pending`):
   cause was not measured yet. Until it is mended there is no signed-off
   database, the hand-off views describe a design that misses setup, and
   release 1.0 is not cut.
-- Release run (`signoff run ... --release`) on r12's database: started,
-  not ended when these figures were written.
+- Release 1.0: the release run on r12's database gives SIGNOFF FAIL
+  (`slack`, `electrical`, `ir`, `mutants`), so release 1.0 is not cut.
 - Detailed routing took 2 hours 48 minutes in r12, an hour of it one
   worker on the seventh pass; the net it searched was not identified.
 - Mutants: 25 of 30 caught since the clock gates (bar 85%); three
