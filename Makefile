@@ -155,14 +155,20 @@ $(STAMP_DIR)/route.stamp: $(RESULTS_DIR)/5_2_groute.odb FORCE
 $(RESULTS_DIR)/5_route.odb: $(STAMP_DIR)/route.stamp
 	$(call run,openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/route.tcl,5_route)
 
-# Last fixes on the routed database: threshold swaps on extracted timing,
-# with no cell moved and no wire changed.
+# Last fixes on the routed database: repair on extracted parasitics with an
+# incremental re-route, then threshold swaps on the new extraction, with no
+# cell moved and no wire changed.
+ECO_RUN = env ECO_STEP=$(1) ECO_ODB=$(2) ECO_SPEF=$(3) openroad -exit -no_splash -threads $(ROUTE_THREADS)
+
 $(STAMP_DIR)/eco.stamp: $(RESULTS_DIR)/5_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/libraries.tcl constraints/func.sdc $(PLATFORM), ROUTE_THREADS=$(ROUTE_THREADS))
+	$(call stamp,$< flow/eco.tcl flow/eco_route.tcl flow/libraries.tcl flow/timing_summary.tcl \
+	    constraints/func.sdc $(PLATFORM), ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(RESULTS_DIR)/5_eco.odb: $(STAMP_DIR)/eco.stamp
-	$(call run,env ECO_STEP=extract openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl,5_eco_extract)
-	$(call run,env ECO_STEP=swap openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl,5_eco)
+	$(call run,$(call ECO_RUN,extract,5_route.odb,5_eco_before.spef) flow/eco.tcl,5_eco_extract)
+	$(call run,openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco_route.tcl,5_eco_route)
+	$(call run,$(call ECO_RUN,extract,5_4_eco_route.odb,5_eco_repaired.spef) flow/eco.tcl,5_eco_extract2)
+	$(call run,$(call ECO_RUN,swap,5_4_eco_route.odb,5_eco_repaired.spef) flow/eco.tcl,5_eco)
 
 $(STAMP_DIR)/final.stamp: $(RESULTS_DIR)/5_eco.odb FORCE
 	$(call stamp,$< flow/final.tcl flow/stream_gds.py $(PLATFORM))

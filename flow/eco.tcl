@@ -1,19 +1,12 @@
 # ----------------------------------------------------------------------
-# eco.tcl  Last fixes on the routed database
+# eco.tcl  Extraction and threshold swaps on the routed database
 # ----------------------------------------------------------------------
 #
-# Run r06's sign-off found these misses on the routed block:
-#   - setup at SS: 18 endpoints in the matcher's iteration loop, worst
-#     -46.5 ps on extracted parasitics (-3.0 ps on global routes);
-#   - slew: a few nets 1 to 3% over the 0.32 ns limit;
-#   - slew: the design's only two tie cells each drove pins all over the
-#     die (up to 2.99 ns).
-# This stage mends the first two by threshold swaps (LVT to SLVT), which
-# keep each cell's footprint and pins, so no cell moves and no wire
-# changes. The tie nets need new cells and routes; an incremental detailed
-# route of the routed block went wrong (2.4 million markers part-way
-# through its first pass), so they stay open for the next run, whose
-# floorplan will give each tie load its own tie cell.
+# The slew misses of the tie cells that run r06 found were mended at the
+# floorplan, which gives each tie load its own tie cell. Setup and slew
+# on extracted parasitics are first repaired in eco_route.tcl, which moves
+# cells and routes again; the swaps here close what is left with no cell
+# moved and no wire changed.
 
 set results_dir $::env(RESULTS_DIR)
 set reports_dir $::env(REPORTS_DIR)
@@ -23,11 +16,12 @@ file mkdir $reports_dir
 # Extraction drops the router's patches from the database it runs on, so
 # it runs in a session of its own (ECO_STEP=extract) that writes only the
 # SPEF, and the swaps are made on a fresh copy of the routed database.
-set spef $results_dir/5_eco_before.spef
+set routed $results_dir/$::env(ECO_ODB)
+set spef   $results_dir/$::env(ECO_SPEF)
 
 if {$::env(ECO_STEP) eq "extract"} {
     source $::env(PLATFORM_DIR)/platform.tcl
-    read_db $results_dir/5_route.odb
+    read_db $routed
     # The platform's RC set-up gives via resistance in kilo-ohms; the
     # database takes ohms a cut.
     set tech [ord::get_db_tech]
@@ -41,7 +35,7 @@ if {$::env(ECO_STEP) eq "extract"} {
 }
 
 source $flow_dir/libraries.tcl
-read_db $results_dir/5_route.odb
+read_db $routed
 set block [ord::get_db_block]
 
 # Functional mode, as sign-off times it (scan_en held at 0).

@@ -1,0 +1,176 @@
+# ----------------------------------------------------------------------
+# eco_route.tcl  Repair on extracted parasitics, incremental re-route
+# ----------------------------------------------------------------------
+
+set results_dir $::env(RESULTS_DIR)
+set reports_dir $::env(REPORTS_DIR)
+set flow_dir    [file dirname [file normalize [info script]]]
+file mkdir $reports_dir
+
+source $flow_dir/libraries.tcl
+read_db $results_dir/5_route.odb
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+read_spef -corner ss $results_dir/5_eco_before.spef
+read_spef -corner ff $results_dir/5_eco_before.spef
+
+# The resizer plans new buffer trees with the layer RC below. Extraction
+# of run r12 put 37 to 46% more wire capacitance on the worst path's long
+# M6 and M7 nets than these values gave at global route, so the capacitance
+# is scaled by 1.4 to keep the new nets from being planned too long.
+source $set_rc_tcl
+set cap_scale 1.4
+foreach {layer ohms farads} {
+    M2 4.62311E-02 1.84542E-01
+    M3 3.63251E-02 1.53955E-01
+    M4 2.03083E-02 1.89434E-01
+    M5 1.93005E-02 1.71593E-01
+    M6 1.18619E-02 1.76146E-01
+    M7 1.25311E-02 1.47030E-01
+} {
+    set_layer_rc -layer $layer -resistance $ohms -capacitance [expr {$farads * $cap_scale}]
+}
+set_wire_rc -signal -resistance 3.23151E-02 -capacitance [expr {1.73323E-01 * $cap_scale}]
+
+# Nets keep their extracted parasitics until repair changes them, and are
+# then estimated from placement. With no estimate source at all, every
+# buffering move failed (RSZ-0075) and new nets were timed with no wire.
+est::set_parasitics_src placement
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDF*}
+set_routing_layers -signal M2-M7 -clock M5-M6
+set_global_routing_layer_adjustment M2    0.50
+set_global_routing_layer_adjustment M3    0.30
+set_global_routing_layer_adjustment M4-M7 0.15
+set incremental_options {-allow_congestion -congestion_iterations 30 -critical_nets_percentage 10 -resistance_aware}
+
+source $flow_dir/timing_summary.tcl
+set summary $reports_dir/eco_route_summary.txt
+file delete $summary
+timing_summary "extracted" $summary
+
+# ----------------------------------------------------------------------
+# Netlist before repair
+# ----------------------------------------------------------------------
+
+remove_fillers
+
+proc footprint {inst} {
+    regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] {} cell
+    return [list $cell {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+array set cell_before {}
+foreach inst [$block getInsts] {
+    set cell_before([$inst getName]) [footprint $inst]
+}
+array set pins_before {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL"} {
+        set pins_before([$net getName]) [net_pins $net]
+    }
+}
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+global_route -start_incremental
+
+# Slew and capacitance take a 10% margin, since the new nets carry no
+# extracted parasitics until the next extraction.
+repair_design -slew_margin 10 -cap_margin 10
+timing_summary "after repair_design" $summary
+
+repair_timing -setup -setup_margin 10 -skip_gate_cloning -verbose
+timing_summary "after setup repair" $summary
+
+unset_dont_use {HB*xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+set_dont_use {HB*xp67_ASAP7_75t_L}
+timing_summary "after hold repair" $summary
+
+# ----------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------
+
+# Cells that kept their footprint are locked, so that only new and
+# resized cells move and the routed neighbours stay as they are.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists cell_before($name)] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex $cell_before($name) 0] eq [lindex [footprint $inst] 0]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------
+# Incremental routing
+# ----------------------------------------------------------------------
+
+# Every net whose pins changed, or that reaches a new, resized or moved
+# cell, loses its detailed wires and is routed again.
+set dirty {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists cell_before($name)] && $cell_before($name) eq [footprint $inst]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set dirty [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set name [$net getName]
+    if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+        dict set dirty $name $net
+    }
+}
+set destroyed 0
+dict for {name net} $dirty {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco_route: [dict size $dirty] nets to route again, $destroyed wires removed"
+
+global_route -end_incremental {*}$incremental_options -congestion_report_file $reports_dir/congestion_eco.rpt
+estimate_parasitics -global_routing
+timing_summary "re-routed globally (scaled RC)" $summary
+
+detailed_route -output_drc $reports_dir/eco_route_drc.rpt -droute_end_iter 20 -verbose 1
+
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+write_db $results_dir/5_4_eco_route.odb
