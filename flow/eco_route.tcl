@@ -16,23 +16,9 @@ read_sdc constraints/func.sdc
 read_spef -corner ss $results_dir/5_eco_before.spef
 read_spef -corner ff $results_dir/5_eco_before.spef
 
-# The resizer plans new buffer trees with the layer RC below. Extraction
-# of run r12 put 37 to 46% more wire capacitance on the worst path's long
-# M6 and M7 nets than these values gave at global route, so the capacitance
-# is scaled by 1.4 to keep the new nets from being planned too long.
-source $set_rc_tcl
-set cap_scale 1.4
-foreach {layer ohms farads} {
-    M2 4.62311E-02 1.84542E-01
-    M3 3.63251E-02 1.53955E-01
-    M4 2.03083E-02 1.89434E-01
-    M5 1.93005E-02 1.71593E-01
-    M6 1.18619E-02 1.76146E-01
-    M7 1.25311E-02 1.47030E-01
-} {
-    set_layer_rc -layer $layer -resistance $ohms -capacitance [expr {$farads * $cap_scale}]
-}
-set_wire_rc -signal -resistance 3.23151E-02 -capacitance [expr {1.73323E-01 * $cap_scale}]
+# New nets are planned with the scaled wire capacitance of the stages
+# after global routing.
+source $flow_dir/layer_rc.tcl
 
 # Nets keep their extracted parasitics until repair changes them, and are
 # then estimated from placement. With no estimate source at all, every
@@ -167,7 +153,10 @@ global_route -end_incremental {*}$incremental_options -congestion_report_file $r
 estimate_parasitics -global_routing
 timing_summary "re-routed globally (scaled RC)" $summary
 
-detailed_route -output_drc $reports_dir/eco_route_drc.rpt -droute_end_iter 20 -verbose 1
+# A database that needed no repair keeps its detailed routes as they are.
+if {[dict size $dirty] > 0} {
+    detailed_route -output_drc $reports_dir/eco_route_drc.rpt -droute_end_iter 20 -verbose 1
+}
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
     FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -10,7 +10,7 @@ file mkdir $reports_dir
 
 source $flow_dir/libraries.tcl
 read_db $results_dir/5_1_global.odb
-source $set_rc_tcl
+source $flow_dir/layer_rc.tcl
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
@@ -39,7 +39,7 @@ set incremental_options {-allow_congestion -congestion_iterations 30 -critical_n
 set hold_margin  10
 
 estimate_parasitics -global_routing
-timing_summary "global routes" $summary
+timing_summary "global routes (capacitance x1.4)" $summary
 
 # ----------------------------------------------------------------------
 # Timing repair on global-route parasitics
@@ -47,23 +47,34 @@ timing_summary "global routes" $summary
 
 # The nets that repair adds or changes get placement estimates until the
 # moved and new cells are legalized and their nets routed again in one
-# incremental pass, as the stock flow does; repairing inside the
-# incremental session re-routes each changed net in turn and did not
-# finish one pass in 20 minutes at this size.
-repair_design
+# incremental pass. With the global-route source left on, each repair move
+# re-routed its nets in turn, and setup repair on 112 endpoints printed no
+# progress line in 55 minutes; with placement estimates for the changed
+# nets only, the same repair on extracted parasitics ran at about 20
+# moves a minute.
+est::set_parasitics_src placement
+
+# Slew and capacitance take a 10% margin, because the new nets are
+# estimated from placement until they are routed.
+repair_design -slew_margin 10 -cap_margin 10
 timing_summary "after repair_design" $summary
-# Setup is not repaired here: repair_timing on these parasitics ran
-# for over 20 minutes on 112 endpoints under a 20 ps margin without
-# ending, while repair_design and the re-route alone left -11.5 ps and
-# -26.8 ps of total on the trial. The routed ECO's threshold swaps, judged
-# on extracted parasitics, take setup. Hold at FF lost about 3 ps to
-# extraction in run r06, and the block keeps about 5 ps for the chip's
-# flat timing, so hold takes a 10 ps margin here.
+
+# Setup keeps 10 ps over the scaled estimate for what extraction still
+# adds. Gate cloning is left out, since its copies would double the loads
+# of nets that are already routed. The iteration cap holds the stage to
+# about half an hour at the rate above; what is left goes to the routed ECO.
+repair_timing -setup -setup_margin 10 -skip_gate_cloning -max_iterations 600 -verbose
+timing_summary "after setup repair" $summary
+
+# Hold at FF lost about 3 ps to extraction in run r06, and the block
+# keeps about 5 ps for the chip's flat timing, so hold takes a 10 ps
+# margin below.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$incremental_options -congestion_report_file $reports_dir/congestion_incr1.rpt
 estimate_parasitics -global_routing
-timing_summary "design repair re-routed" $summary
+timing_summary "repair re-routed" $summary
+est::set_parasitics_src placement
 
 # Hold at FF on the new routes. HB delay cells are freed for hold only.
 unset_dont_use {HB*xp67_ASAP7_75t_L}
