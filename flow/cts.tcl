@@ -208,7 +208,11 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 repair_clock_nets
 repair_design
-repair_timing -setup -repair_tns 100 -setup_margin 30
+
+# Setup is left to the stage after global routing, which times with the
+# wire capacitance of the extracted design. Here, on placement estimates,
+# a 30 ps margin stood in for that capacitance, and its repair took two
+# hours and twenty minutes in run r11.
 
 # HB delay cells are freed for hold only. A 10 ps margin on estimated
 # parasitics left 0.5 ps at FF after extraction in run r07, and the block

@@ -61,9 +61,9 @@ timing_summary "after repair_design" $summary
 
 # Setup keeps 10 ps over the scaled estimate for what extraction still
 # adds. Gate cloning is left out, since its copies would double the loads
-# of nets that are already routed. The iteration cap holds the stage to
-# about half an hour at the rate above; what is left goes to the routed ECO.
-repair_timing -setup -setup_margin 10 -skip_gate_cloning -max_iterations 600 -verbose
+# of nets that are already routed. This is the design's first setup
+# repair after the clock tree.
+repair_timing -setup -setup_margin 10 -skip_gate_cloning -verbose
 timing_summary "after setup repair" $summary
 
 # Hold at FF lost about 3 ps to extraction in run r06, and the block
