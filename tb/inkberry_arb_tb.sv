@@ -307,6 +307,45 @@ module inkberry_arb_tb;
   int          core_ready_rc;
 
   // ----------------------------------------------------------------------
+  // Output hash
+  // ----------------------------------------------------------------------
+  // Each domain folds its outputs in at every rising edge of its clock, from
+  // the first edge after its reset input is first released. A read at the
+  // edge gets the value held before it, because every output is a flop
+  // written with a nonblocking assignment. scan_out is left out, because the
+  // chains are stitched only in the netlist and the RTL ties it to 0.
+  localparam int CORE_OUT_WORDS = 27;
+  localparam longint unsigned HASH_START = 64'hcbf2_9ce4_8422_2325;
+
+  longint unsigned core_hash;
+  longint unsigned ring_hash;
+  bit              core_hashing;
+  bit              ring_hashing;
+
+  function automatic longint unsigned hash_word(longint unsigned hash, logic [63:0] word);
+    hash = (hash ^ word) * 64'h0000_0100_0000_01b3;
+    return hash ^ (hash >> 29);
+  endfunction
+
+  always @(posedge core_clk) begin
+    logic [64*CORE_OUT_WORDS-1:0] value;
+    if (core_rst_n === 1'b1)
+      core_hashing = 1'b1;
+    if (core_hashing) begin
+      value = 1728'({slot_sync, gnt_valid, gnt_data, xoff_valid, xoff_data, egr_valid, egr_data});
+      for (int k = 0; k < CORE_OUT_WORDS; k++)
+        core_hash = hash_word(core_hash, value[64*k +: 64]);
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n === 1'b1)
+      ring_hashing = 1'b1;
+    if (ring_hashing)
+      ring_hash = hash_word(ring_hash, 64'({ring_out_valid, ring_out_sof, ring_out_data}));
+  end
+
+  // ----------------------------------------------------------------------
   // Reporting
   // ----------------------------------------------------------------------
   function automatic void fail(string msg);
@@ -326,6 +365,7 @@ module inkberry_arb_tb;
       $display("FIGURE slot_cycles %0d", max_gap);
     if (gbps_valid)
       $display("FIGURE port_gbps %0.3f", gbps);
+    $display("OUTPUT HASH %016h", hash_word(core_hash, ring_hash));
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -3003,6 +3043,11 @@ module inkberry_arb_tb;
     junk_mode   = 1;
     ring_trace  = 1'b0;
     watchdog_ns = 100000.0;
+
+    core_hash    = HASH_START;
+    ring_hash    = HASH_START;
+    core_hashing = 1'b0;
+    ring_hashing = 1'b0;
 
     core_clk      = 1'b0;
     ring_clk      = 1'b0;
