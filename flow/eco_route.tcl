@@ -154,8 +154,29 @@ estimate_parasitics -global_routing
 timing_summary "re-routed globally (scaled RC)" $summary
 
 # A database that needed no repair keeps its detailed routes as they are.
-if {[dict size $dirty] > 0} {
-    detailed_route -output_drc $reports_dir/eco_route_drc.rpt -droute_end_iter 20 -verbose 1
+# The router can stop with DRT-1231 on a pin of an untouched net next to a
+# changed cell. Those nets lose their wires too, and routing starts again,
+# once; the pins are read from this stage's log.
+set route_options {-output_drc $reports_dir/eco_route_drc.rpt -droute_end_iter 20 -verbose 1}
+if {[dict size $dirty] > 0 && [catch {detailed_route {*}[subst $route_options]} message]} {
+    flush stdout
+    set handle [open $::env(LOG_DIR)/5_eco_route.log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+    close $handle
+    set retry 0
+    foreach {line pin} $pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr retry
+    }
+    if {$retry == 0} {
+        error "detailed routing stopped: $message"
+    }
+    puts "eco_route: $retry nets without pin access lose their wires, routing again"
+    detailed_route {*}[subst $route_options]
 }
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
