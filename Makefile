@@ -19,7 +19,10 @@ REPORTS_DIR  := $(RESULTS_DIR)/reports
 LOG_DIR      := $(RESULTS_DIR)/logs
 STAMP_DIR    := $(RESULTS_DIR)/stamps
 
-export PLATFORM_DIR RESULTS_DIR REPORTS_DIR LOG_DIR DESIGN_JSON THREADS
+# The installed flow's kit, where the extraction rules are read.
+FLOW_HOME ?= /opt/orfs/flow
+
+export PLATFORM_DIR RESULTS_DIR REPORTS_DIR LOG_DIR DESIGN_JSON THREADS FLOW_HOME
 export TMPDIR := /tmp
 
 SHELL       := /bin/bash
