@@ -189,9 +189,12 @@ Open (see `signoff/pending`):
   (`slack`, `electrical`, `ir`, `mutants`), so release 1.0 is not cut.
 - Detailed routing took 2 hours 48 minutes in r12, an hour of it one
   worker on the seventh pass; the net it searched was not identified.
-- Mutants: 25 of 30 caught since the clock gates (bar 85%); three
-  survivors hold a clock gate open, which changes no port value, and the
-  bench may not reach inside the design. Survivors 1, 7 and 94 as before.
+- Mutants: 25 of 30 caught since the clock gates (bar 85%), a row whose
+  reason is the tool's: the three survivors that hold a clock gate open
+  are the kind that sign-off replaces once its equivalence analysis ends,
+  and at this size it does not end. The testbench's output hash
+  (`make mutant_hash`) shows that no run sees any of the six survivors
+  at a port (runs/r13_final/record.rst, section 2); that is no proof.
 - The documents state two outcomes for an arrival and a grant of one full
   queue in one slot (listed in `signoff/pending`).
 - Clock routing rule: double spacing at the default width, since the
@@ -205,11 +208,12 @@ Open (see `signoff/pending`):
   router-driven routability passes, whether its repairs are kept or not,
   so the placer makes one timing-driven pass and placement timing is
   worse than r10's (runs/r11_final/record.rst, section 4).
-- CI took 18.6 minutes (1,117 s) from a clean clone with an empty HOME at
-  commit 07b9460, while run r12's repair stage ran beside it, within the
-  20-minute aim; at commit 58f9887 it took 26 minutes (1,557 s) beside
-  r11's detailed routing on fourteen threads, over the aim.
-  It passes with mutants open.
+- CI took 31.6 minutes (1,896 s) from a clean clone with an empty HOME at
+  commit 7b78ac4, beside run r13's placement, over the 20-minute aim.
+  Synthesis takes 17 of them (815 s in ABC's delay script) and placement
+  8. A quicker synthesis script for CI would change the synthesis
+  stage's inputs, so it was left out while run r13 was built. CI passes
+  with mutants open.
 
 The design is not signed off.
 
