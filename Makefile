@@ -147,7 +147,7 @@ $(RESULTS_DIR)/5_1_global.odb: $(STAMP_DIR)/groute.stamp
 	$(call run,$(OPENROAD) flow/groute.tcl,5_1_groute)
 
 $(STAMP_DIR)/grepair.stamp: $(RESULTS_DIR)/5_1_global.odb FORCE
-	$(call stamp,$< flow/grepair.tcl flow/layer_rc.tcl flow/libraries.tcl flow/timing_summary.tcl constraints/func.sdc $(PLATFORM))
+	$(call stamp,$< flow/grepair.tcl flow/layer_rc.tcl flow/vt_swap.tcl flow/libraries.tcl flow/timing_summary.tcl constraints/func.sdc $(PLATFORM))
 
 $(RESULTS_DIR)/5_2_groute.odb: $(STAMP_DIR)/grepair.stamp
 	$(call run,$(OPENROAD) flow/grepair.tcl,5_2_grepair)
@@ -164,7 +164,7 @@ $(RESULTS_DIR)/5_route.odb: $(STAMP_DIR)/route.stamp
 ECO_RUN = env ECO_STEP=$(1) ECO_ODB=$(2) ECO_SPEF=$(3) openroad -exit -no_splash -threads $(ROUTE_THREADS)
 
 $(STAMP_DIR)/eco.stamp: $(RESULTS_DIR)/5_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/eco_route.tcl flow/layer_rc.tcl flow/libraries.tcl flow/timing_summary.tcl \
+	$(call stamp,$< flow/eco.tcl flow/eco_route.tcl flow/layer_rc.tcl flow/vt_swap.tcl flow/libraries.tcl flow/timing_summary.tcl \
 	    constraints/func.sdc $(PLATFORM), ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(RESULTS_DIR)/5_eco.odb: $(STAMP_DIR)/eco.stamp

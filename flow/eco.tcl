@@ -65,52 +65,8 @@ slack_summary "before (extracted)"
 # Threshold swaps
 # ----------------------------------------------------------------------
 
-# An LVT cell's SLVT twin has the same name with _SL for _L, the same
-# footprint and the same pins. Clock tree cells and tie cells are never
-# swapped.
-proc swap_to_slvt {inst_name} {
-    set inst [[ord::get_db_block] findInst $inst_name]
-    if {$inst eq "NULL"} {
-        return 0
-    }
-    set master [[$inst getMaster] getName]
-    if {![string match *_ASAP7_75t_L $master] || [string match clkbuf* $inst_name]
-        || [string match TIE* $master]} {
-        return 0
-    }
-    set twin [string range $master 0 end-1]SL
-    if {[[ord::get_db] findMaster $twin] eq "NULL"} {
-        return 0
-    }
-    replace_cell [get_cells $inst_name] $twin
-    return 1
-}
-
-# Each pass swaps every LVT cell on the worst path to each endpoint that is
-# within the margin, then times again. Times are in ps.
-set margin 10.0
-set swapped 0
-for {set pass 1} {$pass <= 8} {incr pass} {
-    set ends [find_timing_paths -path_delay max -corner ss -group_path_count 1000 \
-        -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
-    if {[llength $ends] == 0} {
-        break
-    }
-    set count 0
-    foreach path_end $ends {
-        foreach point [get_property $path_end points] {
-            set cell [get_cells -quiet -of_objects [get_property $point pin]]
-            if {$cell ne ""} {
-                incr count [swap_to_slvt [get_name $cell]]
-            }
-        }
-    }
-    incr swapped $count
-    note "setup pass $pass: [llength $ends] endpoints within $margin ps, $count cells to SLVT"
-    if {$count == 0} {
-        break
-    }
-}
+source $flow_dir/vt_swap.tcl
+set swapped [swap_setup_paths 10.0 $reports_dir/eco_swaps.txt]
 slack_summary "after setup swaps"
 
 # Drivers of nets over the slew limit at SS take their SLVT twin too. Tie
@@ -141,16 +97,6 @@ note "slew: $slew_drivers net drivers to SLVT"
 report_check_types -max_slew -violators -corner ss > $reports_dir/eco_slew_after.txt
 write_db $results_dir/5_eco.odb
 
-set slvt 0
-set cells 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE"} {
-        continue
-    }
-    incr cells
-    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
-        incr slvt
-    }
-}
+lassign [slvt_share] slvt cells
 note "cells swapped to SLVT: [expr {$swapped + $slew_drivers}]; SLVT cells now $slvt of $cells"
 close $handle

@@ -49,9 +49,7 @@ timing_summary "global routes (capacitance x1.4)" $summary
 # moved and new cells are legalized and their nets routed again in one
 # incremental pass. With the global-route source left on, each repair move
 # re-routed its nets in turn, and setup repair on 112 endpoints printed no
-# progress line in 55 minutes; with placement estimates for the changed
-# nets only, the same repair on extracted parasitics ran at about 20
-# moves a minute.
+# progress line in 55 minutes.
 est::set_parasitics_src placement
 
 # Slew and capacitance take a 10% margin, because the new nets are
@@ -59,12 +57,16 @@ est::set_parasitics_src placement
 repair_design -slew_margin 10 -cap_margin 10
 timing_summary "after repair_design" $summary
 
-# Setup keeps 10 ps over the scaled estimate for what extraction still
-# adds. Gate cloning is left out, since its copies would double the loads
-# of nets that are already routed. This is the design's first setup
-# repair after the clock tree.
-repair_timing -setup -setup_margin 10 -skip_gate_cloning -verbose
-timing_summary "after setup repair" $summary
+# Setup is taken by threshold swaps. repair_timing after the tree ran at
+# about eight moves a minute on 1,937 failing endpoints; on the same
+# database swapping the LVT cells of every path within 10 ps to SLVT met
+# setup in three passes and four minutes, with 8.0% of the cells SLVT
+# against the specification's 28%. The margin is 20 ps here for what
+# extraction still adds.
+source $flow_dir/vt_swap.tcl
+set setup_margin 20.0
+swap_setup_paths $setup_margin $summary
+timing_summary "after threshold swaps" $summary
 
 # Hold at FF lost about 3 ps to extraction in run r06, and the block
 # keeps about 5 ps for the chip's flat timing, so hold takes a 10 ps
@@ -75,6 +77,8 @@ global_route -end_incremental {*}$incremental_options -congestion_report_file $r
 estimate_parasitics -global_routing
 timing_summary "repair re-routed" $summary
 est::set_parasitics_src placement
+swap_setup_paths $setup_margin $summary
+timing_summary "threshold swaps on new routes" $summary
 
 # Hold at FF on the new routes. HB delay cells are freed for hold only.
 unset_dont_use {HB*xp67_ASAP7_75t_L}
@@ -98,6 +102,10 @@ report_tns -digits 1 >> $timing
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $timing
 report_checks -path_delay min -format full_clock_expanded -digits 1 >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+lassign [slvt_share] slvt cells
+set handle [open $summary a]
+puts $handle "SLVT cells $slvt of $cells"
+close $handle
 
 # ASAP7's technology LEF states no antenna rules; the check runs all the same.
 repair_antennas
