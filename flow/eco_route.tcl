@@ -81,6 +81,11 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 timing_summary "after repair_design" $summary
 
+# Threshold swaps first, since they need no new wire; repair_timing then
+# buffers and sizes what is left, mostly long nets.
+source $flow_dir/vt_swap.tcl
+swap_setup_paths 10.0 $summary
+timing_summary "after threshold swaps" $summary
 repair_timing -setup -setup_margin 10 -skip_gate_cloning -verbose
 timing_summary "after setup repair" $summary
 
