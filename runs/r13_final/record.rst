@@ -6,20 +6,22 @@ Run r13: rebuilt closure run with scaled wire RC
 =====
 
 Run r13 rebuilds the gated RTL frozen at commit 547154c from a clean
-``build/`` with the flow of commit dc57c1c, on eight threads for every
-stage but detailed routing and the routed ECO, which run on fourteen.
-It changes three things against run r12, each from a measured cause:
+``build/``, on eight threads for every stage but detailed routing and
+the routed ECO, which run on fourteen. Synthesis to placement repeat run
+r11's figures (placement -78.1 ps on estimated parasitics). Three stages
+change against run r12, each from a measured cause:
 
 ==================  ============================================  ==============================================
 Stage               Change                                        Cause
 ==================  ============================================  ==============================================
 ``cts``             no setup repair after the tree                r11's repair to a 30 ps margin on placement
                                                                   estimates took 2 hours 20 minutes
-``grepair``         wire capacitance x1.4 on M2 to M7, then       r12's extraction gave 37 to 46% more wire
-                    design repair and setup repair to a 10 ps     capacitance on the worst path's nets than the
-                    margin, changed nets on placement estimates   global-route estimate (section 3)
-``eco``             repair on extracted parasitics with an        r12's threshold swaps left -88.0 ps and 703
-                    incremental re-route, then threshold swaps    slew pins
+``grepair``         wire capacitance x1.4 on M2 to M7, design     r12's extraction gave 37 to 46% more wire
+                    repair with 10% margins, then LVT-to-SLVT     capacitance on the worst path's nets than the
+                    swaps on every path within 20 ps              global-route estimate (section 3)
+``eco``             design repair, swaps and setup repair on      r12's threshold swaps alone left -88.0 ps
+                    extracted parasitics with an incremental      and 703 slew pins
+                    re-route, then threshold swaps
 ==================  ============================================  ==============================================
 
 2 Mutant survivors against the unmutated outputs
@@ -65,3 +67,49 @@ So no run of the bench shows the six survivors at a port. This is no
 proof of equivalence. The ``inkberry_arb:mutants`` row now gives its
 reason as the tool's, since the clock-gate survivors are the kind that
 the check replaces when its analysis finishes.
+
+3 Cause of run r12's setup miss
+===============================
+
+On r12's routed database the worst path ran from
+``u_matcher.output_open[16]`` to ``request[186]``. Its data arrival was
+1,270.6 ps on the global-route estimate and 1,555.1 ps on the extracted
+parasitics. The wire capacitance of its three longest nets, read from
+both:
+
+=====================================  ===========  ==========  ==========
+Net (driver, loads)                    Global rt.   Extracted   Increase
+=====================================  ===========  ==========  ==========
+``net2158`` (BUFx10, 34 loads)         34.1 fF      46.7 fF     +37%
+``net1679`` (BUFx5, 21 loads)          37.6 fF      54.8 fF     +46%
+``_081121_`` (AOI22x1, 1 load, M6)     20.5 fF      28.4 fF     +39%
+=====================================  ===========  ==========  ==========
+
+The platform's layer capacitance, correlated on smaller designs, reads
+about 40% low for this design's dense M4 to M7 routing, so every stage
+from global routing on now times with it scaled by 1.4
+(``flow/layer_rc.tcl``). Resistance is left as it is.
+
+4 Setup repair after the tree
+=============================
+
+The clock-tree database, timed on placement estimates with the scaled
+capacitance, misses setup by 264.6 ps (215.6 ps after design repair,
+which buffered 664 nets). Two ways of taking setup were tried on copies
+of that database, four to six threads each, beside global routing:
+
+===========================================  ==============  ==========  ===========
+Trial (tree database, capacitance x1.4)      WNS (ps, SS)    Time        SLVT cells
+===========================================  ==============  ==========  ===========
+after ``repair_design``                      -215.6          2 min       1,064
+``repair_timing -setup``, 10 ps margin,      -165.5          17 min,     not read
+1,937 endpoints, stopped after 160 moves                     stopped
+swaps of every path within 10 ps, 3 passes   +10.3           4 min       8,358 of
+                                                                         105,049
+===========================================  ==============  ==========  ===========
+
+``repair_timing`` made about nine moves a minute, so a repair of all
+1,937 endpoints would have taken hours. The swaps met setup in three
+passes (1,937, 30 and 4 endpoints within the margin, 7,084, 164 and 30
+cells swapped) with 8.0% of the cells SLVT, against the specification's
+28%. The repair stage takes them with a 20 ps margin.
