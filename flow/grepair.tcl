@@ -57,30 +57,28 @@ est::set_parasitics_src placement
 repair_design -slew_margin 10 -cap_margin 10
 timing_summary "after repair_design" $summary
 
-# Setup is taken by threshold swaps. repair_timing after the tree ran at
-# about eight moves a minute on 1,937 failing endpoints; on the same
-# database swapping the LVT cells of every path within 10 ps to SLVT met
-# setup in three passes and four minutes, with 8.0% of the cells SLVT
-# against the specification's 28%. The margin is 20 ps here for what
-# extraction still adds.
-source $flow_dir/vt_swap.tcl
-set setup_margin 20.0
-swap_setup_paths $setup_margin $summary
-timing_summary "after threshold swaps" $summary
-
-# Hold at FF lost about 3 ps to extraction in run r06, and the block
-# keeps about 5 ps for the chip's flat timing, so hold takes a 10 ps
-# margin below.
+# The new buffers are legalized and their nets routed before setup is
+# judged again.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$incremental_options -congestion_report_file $reports_dir/congestion_incr1.rpt
 estimate_parasitics -global_routing
-timing_summary "repair re-routed" $summary
-est::set_parasitics_src placement
-swap_setup_paths $setup_margin $summary
-timing_summary "threshold swaps on new routes" $summary
+timing_summary "design repair re-routed" $summary
 
-# Hold at FF on the new routes. HB delay cells are freed for hold only.
+# Setup is taken by threshold swaps. repair_timing after the tree ran at
+# about nine iterations a minute on 1,937 failing endpoints, while swapping
+# the LVT cells of every path within the margin to SLVT takes a minute a
+# pass. The margin is 20 ps for what extraction still adds.
+source $flow_dir/vt_swap.tcl
+set setup_margin 20.0
+swap_setup_paths $setup_margin $summary {estimate_parasitics -global_routing}
+timing_summary "after threshold swaps" $summary
+
+# Hold at FF lost about 3 ps to extraction in run r06, and the block
+# keeps about 5 ps for the chip's flat timing, so hold takes a 10 ps
+# margin. Hold repair runs on the global-route source, since repair_timing
+# on placement estimates stopped with EST-0104 after a global-route
+# estimate. HB delay cells are freed for hold only.
 unset_dont_use {HB*xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 set_dont_use {HB*xp67_ASAP7_75t_L}
@@ -94,6 +92,8 @@ check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
 timing_summary "hold repair re-routed" $summary
+swap_setup_paths $setup_margin $summary {estimate_parasitics -global_routing}
+timing_summary "threshold swaps on new routes" $summary
 
 set timing $reports_dir/grepair_timing.txt
 report_worst_slack -max -digits 1 > $timing

@@ -26,7 +26,10 @@ proc swap_to_slvt {inst_name} {
 
 # Each pass swaps every LVT cell on the worst path to each endpoint within
 # the margin (ps) at SS, then times again. Returns the cells swapped.
-proc swap_setup_paths {margin {report ""}} {
+# On global-route parasitics the nets of a swapped cell fall back to
+# placement estimates, which read up to 180 ps too fast on this design, so
+# the caller passes the command that estimates them again after each pass.
+proc swap_setup_paths {margin {report ""} {refresh ""}} {
     set swapped 0
     for {set pass 1} {$pass <= 8} {incr pass} {
         set ends [find_timing_paths -path_delay max -corner ss -group_path_count 5000 \
@@ -44,6 +47,9 @@ proc swap_setup_paths {margin {report ""}} {
             }
         }
         incr swapped $count
+        if {$refresh ne ""} {
+            uplevel #0 $refresh
+        }
         set line "setup pass $pass: [llength $ends] endpoints within $margin ps, $count cells to SLVT"
         puts $line
         if {$report ne ""} {
