@@ -20,11 +20,6 @@ read_spef -corner ff $results_dir/5_eco_before.spef
 # after global routing.
 source $flow_dir/layer_rc.tcl
 
-# Nets keep their extracted parasitics until repair changes them, and are
-# then estimated from placement. With no estimate source at all, every
-# buffering move failed (RSZ-0075) and new nets were timed with no wire.
-est::set_parasitics_src placement
-
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDF*}
 set_routing_layers -signal M2-M7 -clock M5-M6
 set_global_routing_layer_adjustment M2    0.50
@@ -36,6 +31,18 @@ source $flow_dir/timing_summary.tcl
 set summary $reports_dir/eco_route_summary.txt
 file delete $summary
 timing_summary "extracted" $summary
+
+# Threshold swaps come first, while every net still has its extracted
+# parasitics, since they need no new wire; repair then buffers and sizes
+# what is left, mostly long nets.
+source $flow_dir/vt_swap.tcl
+swap_setup_paths 10.0 $summary
+timing_summary "after threshold swaps" $summary
+
+# Nets keep their extracted parasitics until repair changes them, and are
+# then estimated from placement. With no estimate source at all, every
+# buffering move failed (RSZ-0075) and new nets were timed with no wire.
+est::set_parasitics_src placement
 
 # ----------------------------------------------------------------------
 # Netlist before repair
@@ -81,11 +88,6 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 timing_summary "after repair_design" $summary
 
-# Threshold swaps first, since they need no new wire; repair_timing then
-# buffers and sizes what is left, mostly long nets.
-source $flow_dir/vt_swap.tcl
-swap_setup_paths 10.0 $summary
-timing_summary "after threshold swaps" $summary
 repair_timing -setup -setup_margin 10 -skip_gate_cloning -verbose
 timing_summary "after setup repair" $summary
 
