@@ -76,9 +76,10 @@ timing_summary "after threshold swaps" $summary
 
 # Hold at FF lost about 3 ps to extraction in run r06, and the block
 # keeps about 5 ps for the chip's flat timing, so hold takes a 10 ps
-# margin. Hold repair runs on the global-route source, since repair_timing
-# on placement estimates stopped with EST-0104 after a global-route
-# estimate. HB delay cells are freed for hold only.
+# margin. The estimate source is set back to global routing first, since
+# repair_timing stops with EST-0104 when it differs from the last
+# estimate's. HB delay cells are freed for hold only.
+est::set_parasitics_src global_routing
 unset_dont_use {HB*xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 set_dont_use {HB*xp67_ASAP7_75t_L}
