@@ -113,3 +113,30 @@ swaps of every path within 10 ps, 3 passes   +10.3           4 min       8,358 o
 passes (1,937, 30 and 4 endpoints within the margin, 7,084, 164 and 30
 cells swapped) with 8.0% of the cells SLVT, against the specification's
 28%. The repair stage takes them with a 20 ps margin.
+
+5 Placement, clock tree and global routing
+==========================================
+
+Synthesis (93,351 cells by unit), floorplan, grid and placement repeated
+run r11: placement ended at -78.1 ps on estimated parasitics after its
+repair, in one hour. The clock-tree stage, without its setup repair,
+took 36 minutes, 30 of them in hold repair (4,833 endpoints); after it,
+on placement estimates with the platform's wire RC, setup is -65.5 ps
+(the figure r11's setup repair started from) and hold +10.4 ps at FF.
+
+Global routing cleared its overflow in the third round of congestion
+iterations, in one hour (r12: 54 minutes), with 1,182,500 um of wire:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              499271        298653           59.82%             0 /  0 /  0
+    M3              904306        446220           49.34%             0 /  0 /  0
+    M4              881798        417181           47.31%             0 /  0 /  0
+    M5              875023        184598           21.10%             0 /  0 /  0
+    M6              696825        303095           43.50%             0 /  0 /  0
+    M7              622880         46062            7.40%             0 /  0 /  0
+    global routes      setup WNS   -74.1 ps  TNS   -7748.9 ps at SS, hold WNS    5.2 ps at FF
+
+These slacks are on the platform's wire RC. With the capacitance scaled
+by 1.4 the same routes read -257.6 ps and -255,758.8 ps of total.
