@@ -45,41 +45,24 @@ timing_summary "global routes (capacitance x1.4)" $summary
 # Timing repair on global-route parasitics
 # ----------------------------------------------------------------------
 
-# The nets that repair adds or changes get placement estimates until the
-# moved and new cells are legalized and their nets routed again in one
-# incremental pass. With the global-route source left on, each repair move
-# re-routed its nets in turn, and setup repair on 112 endpoints printed no
-# progress line in 55 minutes.
-est::set_parasitics_src placement
-
-# Slew and capacitance take a 10% margin, because the new nets are
-# estimated from placement until they are routed.
+# The nets that repair adds get placement estimates until the new cells
+# are legalized and their nets routed again in one incremental pass.
+# Repairing inside the incremental session re-routes each changed net in
+# turn and did not finish one pass in 20 minutes at this size. Every repair
+# runs on the global-route source: after a switch to placement estimates,
+# repair_timing stopped with EST-0104, even once the source was set back.
 repair_design -slew_margin 10 -cap_margin 10
 timing_summary "after repair_design" $summary
 
-# The new buffers are legalized and their nets routed before setup is
-# judged again.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$incremental_options -congestion_report_file $reports_dir/congestion_incr1.rpt
 estimate_parasitics -global_routing
 timing_summary "design repair re-routed" $summary
 
-# Setup is taken by threshold swaps. repair_timing after the tree ran at
-# about nine iterations a minute on 1,937 failing endpoints, while swapping
-# the LVT cells of every path within the margin to SLVT takes a minute a
-# pass. The margin is 20 ps for what extraction still adds.
-source $flow_dir/vt_swap.tcl
-set setup_margin 20.0
-swap_setup_paths $setup_margin $summary {estimate_parasitics -global_routing}
-timing_summary "after threshold swaps" $summary
-
 # Hold at FF lost about 3 ps to extraction in run r06, and the block
 # keeps about 5 ps for the chip's flat timing, so hold takes a 10 ps
-# margin. The estimate source is set back to global routing first, since
-# repair_timing stops with EST-0104 when it differs from the last
-# estimate's. HB delay cells are freed for hold only.
-est::set_parasitics_src global_routing
+# margin. HB delay cells are freed for hold only.
 unset_dont_use {HB*xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 set_dont_use {HB*xp67_ASAP7_75t_L}
@@ -93,8 +76,17 @@ check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
 timing_summary "hold repair re-routed" $summary
+
+# Setup is taken by threshold swaps, which move no cell and need no new
+# wire. repair_timing after the tree ran at about nine iterations a minute
+# on 1,937 failing endpoints, while a pass of swaps takes a minute. Each
+# pass is timed on a fresh global-route estimate, because the nets of a
+# swapped cell fall back to placement estimates, which read up to 180 ps
+# too fast here. The margin is 20 ps for what extraction still adds.
+source $flow_dir/vt_swap.tcl
+set setup_margin 20.0
 swap_setup_paths $setup_margin $summary {estimate_parasitics -global_routing}
-timing_summary "threshold swaps on new routes" $summary
+timing_summary "after threshold swaps" $summary
 
 set timing $reports_dir/grepair_timing.txt
 report_worst_slack -max -digits 1 > $timing
