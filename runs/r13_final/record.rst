@@ -140,3 +140,40 @@ iterations, in one hour (r12: 54 minutes), with 1,182,500 um of wire:
 
 These slacks are on the platform's wire RC. With the capacitance scaled
 by 1.4 the same routes read -257.6 ps and -255,758.8 ps of total.
+
+6 Repair stage
+==============
+
+Two first forms of the repair stage stopped in hold repair with
+``[ERROR EST-0104] inconsistent parasitics state``, each after the
+design repair had been run on placement estimates of the changed nets
+(``est::set_parasitics_src placement``); setting the source back to
+global routing before hold repair did not help. Their setup figures, all
+on global routes with the capacitance scaled by 1.4, show how the swaps
+must be judged:
+
+=============================================  ==============  ==============
+Step                                           Setup WNS (ps)  Setup TNS (ps)
+=============================================  ==============  ==============
+global routes                                  -257.6          -255,758.8
+after ``repair_design`` (664 nets buffered)    -237.1          -167,865.5
+first form: swaps on placement estimates of    +25.2           0.0
+the swapped cells' nets, 4 passes
+first form: the same after the incremental     -143.9          -27,663.5
+re-route of the new buffers
+second form: buffers re-routed first           -243.0          -149,659.8
+second form: swaps, each pass timed on a       -74.8           -5,346.7
+fresh global-route estimate, 8 passes
+=============================================  ==============  ==============
+
+A swap changes the cell on a net, and the estimator then times that net
+from placement, which read the swapped paths about 180 ps fast here
+(a trial on the global routes: +26.9 ps after the swaps, -159.1 ps once
+estimated again from the routes). Each pass is therefore timed on a
+fresh estimate, which takes about a minute. The passes then leave about
+330 endpoints within the 20 ps margin whose cells are all SLVT already:
+these paths are held by wire, and they go to the routed ECO's repair.
+
+The stage now runs in run r12's order on the global-route source
+throughout (design repair, re-route, hold repair, re-route), with the
+swaps last.
