@@ -182,9 +182,13 @@ Open (see `signoff/pending`):
   no slew violation) and routed clean, but extraction reads a few long
   nets far slower than the global routes did (setup 132.1 ps short before
   the threshold-swap ECO; runs/r12_final/record.rst, section 7). The
-  cause was not measured yet. Until it is mended there is no signed-off
-  database, the hand-off views describe a design that misses setup, and
-  release 1.0 is not cut.
+  cause is the platform's wire capacitance, which reads about 40% low for
+  this design's dense upper-layer routing (37 to 46% on the worst path's
+  nets; runs/r13_final/record.rst, section 3). Run r13 repairs after
+  global routing with it scaled by 1.4 and takes setup by threshold
+  swaps; it has not yet been routed and signed off. Until it is, there is
+  no signed-off database, the hand-off views describe a design that
+  misses setup, and release 1.0 is not cut.
 - Release 1.0: the release run on r12's database gives SIGNOFF FAIL
   (`slack`, `electrical`, `ir`, `mutants`), so release 1.0 is not cut.
 - Detailed routing took 2 hours 48 minutes in r12, an hour of it one
@@ -230,8 +234,11 @@ make synth         # build/inkberry_arb/1_synth.v
 make place         # floorplan, power grid, scan, placement: 3_place.odb
 make ir_place      # the flow's static drop analysis of the placed design
 make groute        # clock trees, then global routing: 5_1_global.odb
-make grepair       # design and hold repair on global-route parasitics, incremental re-route: 5_2_groute.odb
-make final         # detailed routing, fill, threshold-swap ECO: 6_final.odb, .def, .v, .gds
+make grepair       # design and hold repair and threshold swaps on global-route parasitics (capacitance x1.4): 5_2_groute.odb
+make route         # detailed routing and fill: 5_route.odb
+make eco           # repair on extracted parasitics with an incremental re-route, then threshold swaps: 5_eco.odb
+make final         # 6_final.odb, .def, .v, .gds
+make mutant_hash   # output hashes of the mutant survivors against the unmutated design (MUTANTS_DIR)
 make handoff       # abstract LEF, netlist and scan chains, SPEF, Liberty at SS, TT and FF, SDC per mode, read against each other
 make signoff       # the whole sign-off run, then the project's checks (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 make ci            # the test command of CI
