@@ -171,9 +171,34 @@ from placement, which read the swapped paths about 180 ps fast here
 (a trial on the global routes: +26.9 ps after the swaps, -159.1 ps once
 estimated again from the routes). Each pass is therefore timed on a
 fresh estimate, which takes about a minute. The passes then leave about
-330 endpoints within the 20 ps margin whose cells are all SLVT already:
-these paths are held by wire, and they go to the routed ECO's repair.
+330 endpoints within the 20 ps margin whose cells are all SLVT already.
 
 The stage now runs in run r12's order on the global-route source
 throughout (design repair, re-route, hold repair, re-route), with the
-swaps last.
+swaps last. Its summary (``reports/grepair_summary.txt``):
+
+::
+
+    global routes (capacitance x1.4)   setup WNS  -257.6 ps  TNS -255758.8 ps at SS, hold WNS    1.3 ps at FF
+    after repair_design                setup WNS  -237.1 ps  TNS -180612.3 ps at SS, hold WNS  -18.0 ps at FF
+    design repair re-routed            setup WNS  -236.4 ps  TNS -142358.8 ps at SS, hold WNS  -10.4 ps at FF
+    after hold repair                  setup WNS  -236.4 ps  TNS -142358.8 ps at SS, hold WNS   10.1 ps at FF
+    hold repair re-routed              setup WNS  -236.4 ps  TNS -142358.9 ps at SS, hold WNS   10.1 ps at FF
+    setup pass 1: 2261 endpoints within 20.0 ps, 7962 cells to SLVT
+    ...
+    setup pass 8: 301 endpoints within 20.0 ps, 25 cells to SLVT
+    after threshold swaps              setup WNS   -74.2 ps  TNS   -5063.4 ps at SS, hold WNS   10.1 ps at FF
+    SLVT cells 11480 of 105627
+
+``repair_design`` buffered 904 nets (908 slew and 20 capacitance
+violations on the scaled estimate, against 143 nets in r12) and hold
+repair inserted 18 buffers. The stage took 31 minutes. 10.9% of the
+cells are SLVT, within the specification's 28%.
+
+The worst path left runs through the matcher's iteration loop, from a
+grant arbiter's ``priority_mask`` register to ``output_open[10]``, with
+fifteen cells, all SLVT, most of them of the smallest drive (``AND3x1``
+at 175 ps of slew into 16 fF, ``OR4x1``, ``OR5x1``). It needs larger
+cells, which the swaps cannot give, since a larger cell has another
+footprint. The routed ECO's ``repair_timing`` sizes them and legalizes
+the resized cells.
