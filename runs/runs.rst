@@ -25,6 +25,7 @@ r09    r07's netlist, flow e0415c7  clock tree  +30.8      0.0            not ru
 r10    RTL 547154c, flow 7c24318    global rt.  +32.2      0.0            +10.9        not clear  .          .          19,434
 r11    RTL 547154c, flow ed2a23a    global rt.  -348.1     -29,644.2      +1.9         0          .          .          19,365
 r12    RTL 547154c, flow 31e05a9    sign-off    -87.7      -482.8         +6.5         0          0          104,924    20,437
+r13    RTL 547154c, flow 159f37e    repair      -74.2      -5,063.4       +10.1        0          .          105,627    not read
 =====  ===========================  ==========  =========  =============  ===========  =========  =========  =========  ============
 
 Cells are the synthesized netlist's for r01 and the placed design's,
@@ -51,6 +52,10 @@ global routes after the repair stage), overflow is that of global
 routing and its incremental re-routes, and DRC is the count left by the
 detailed router. Its whole sign-off gave SIGNOFF FAIL on ``slack`` and
 ``electrical``.
+For run r13 slack and hold are those of the repair stage on global
+routes with the wire capacitance scaled by 1.4 (``flow/layer_rc.tcl``),
+cells are the repaired design's core cells, and overflow is global
+routing's and that of its incremental re-routes.
 
 2 Records
 =========
@@ -85,3 +90,8 @@ detailed router. Its whole sign-off gave SIGNOFF FAIL on ``slack`` and
   parasitics setup is 132.1 ps short, 88.0 ps after the ECO; the whole
   sign-off fails on setup and slew, with the drop at 10.03% and 10.75%
   and the hand-off views built and in agreement.
+* ``r13_final/record.rst``: the gated RTL rebuilt from a clean ``build/``
+  with the wire capacitance scaled by 1.4 after global routing, as
+  measured on r12's worst path, setup taken by threshold swaps instead of
+  ``repair_timing`` (setup -74.2 ps on the scaled global routes, 10.9%
+  SLVT), and the mutant survivors' output hashes.

@@ -6,7 +6,7 @@ Run r13: rebuilt closure run with scaled wire RC
 =====
 
 Run r13 rebuilds the gated RTL frozen at commit 547154c from a clean
-``build/``, on eight threads for every stage but detailed routing and
+``build/`` with the flow of commit 159f37e, on eight threads for every stage but detailed routing and
 the routed ECO, which run on fourteen. Synthesis to placement repeat run
 r11's figures (placement -78.1 ps on estimated parasitics). Three stages
 change against run r12, each from a measured cause:
