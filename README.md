@@ -136,6 +136,20 @@ passed on the same database. The release run (`signoff run
 signoff/inkberry_arb.toml --release`) on the same database gave SIGNOFF
 FAIL on `slack`, `electrical`, `ir` and `mutants`, 25 checks passing.
 
+Run r13 (runs/r13_final/record.rst) rebuilds the design from a clean
+`build/` with the flow of commit 159f37e. On r12's worst path the
+extracted wire capacitance was 37 to 46% above the global-route estimate,
+so the stages after global routing time with the platform's capacitance
+scaled by 1.4. On those parasitics the global routes miss setup by
+257.6 ps. Setup repair by `repair_timing` ran at about nine iterations a
+minute on some 2,000 failing endpoints, so the repair stage takes setup
+by swapping the LVT cells of every path within 20 ps to SLVT, each pass
+timed on a fresh global-route estimate: setup -74.2 ps (total
+-5,063.4 ps), hold +10.1 ps at FF, 10.9% of the cells SLVT. The paths
+left need larger cells of the matcher's iteration loop, which the routed
+ECO's repair sizes. Detailed routing of r13 was started at commit
+129e33f; no routed or signed-off figure of r13 exists yet.
+
 ## Closed and open
 
 Closed:
