@@ -207,6 +207,12 @@ Open (see `signoff/pending`):
   (`slack`, `electrical`, `ir`, `mutants`), so release 1.0 is not cut.
 - Detailed routing took 2 hours 48 minutes in r12, an hour of it one
   worker on the seventh pass; the net it searched was not identified.
+- Run time of the flow: from a clean `build/` run r13 took 49 minutes to
+  synthesis and the grid, one hour to place, 36 minutes for the clock
+  tree, one hour for global routing and 31 minutes for the repair stage;
+  with detailed routing (r12: 2 hours 48 minutes), the routed ECO and a
+  whole sign-off of about 70 minutes, a rebuild and sign-off take about
+  eight hours.
 - Mutants: 25 of 30 caught since the clock gates (bar 85%), a row whose
   reason is the tool's: the three survivors that hold a clock gate open
   are the kind that sign-off replaces once its equivalence analysis ends,
