@@ -207,7 +207,7 @@ Open (see `signoff/pending`):
   (`slack`, `electrical`, `ir`, `mutants`), so release 1.0 is not cut.
 - Detailed routing took 2 hours 48 minutes in r12, an hour of it one
   worker on the seventh pass; the net it searched was not identified.
-- Run time of the flow: from a clean `build/` run r13 took 49 minutes to
+- Run time of the flow: from a clean `build/` run r13 took 17 minutes to
   synthesis and the grid, one hour to place, 36 minutes for the clock
   tree, one hour for global routing and 31 minutes for the repair stage;
   with detailed routing (r12: 2 hours 48 minutes), the routed ECO and a
