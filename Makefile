@@ -87,10 +87,10 @@ RTL_FILES = $(shell python3 -c 'import json, sys; design = json.load(open(sys.ar
 synth: $(RESULTS_DIR)/1_synth.v
 
 $(STAMP_DIR)/synth.stamp: $(PLATFORM) FORCE
-	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/synth_stat.py $(PLATFORM),$(if $(SYNTH_QUICK), SYNTH_QUICK=$(SYNTH_QUICK)))
+	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/synth_stat.py $(PLATFORM))
 
 $(RESULTS_DIR)/1_synth.v: $(STAMP_DIR)/synth.stamp
-	$(call run,env SYNTH_QUICK=$(SYNTH_QUICK) yosys -c flow/synth.tcl,1_synth)
+	$(call run,yosys -c flow/synth.tcl,1_synth)
 	@sed -n '/^Cells by unit/,/^Sum/p' $(REPORTS_DIR)/synth_stat.txt | tail -n 1
 
 # ----------------------------------------------------------------------
@@ -286,8 +286,7 @@ check_floorplan: $(RESULTS_DIR)/3_place.odb
 # ----------------------------------------------------------------------
 
 # CI runs the sign-off checks of the sources beside the flow through global
-# placement, which it synthesizes with ABC's default script and places
-# without timing in a folder of its own.
+# placement, which it places without timing in a folder of its own.
 CI_DIR := build/ci
 
 ci: ci_signoff ci_flow
@@ -299,7 +298,7 @@ ci_signoff:
 	scripts/selftest.sh
 
 ci_flow:
-	$(MAKE) --no-print-directory RESULTS_DIR=$(CI_DIR) SYNTH_QUICK=1 $(CI_DIR)/3_ci.odb
+	$(MAKE) --no-print-directory RESULTS_DIR=$(CI_DIR) $(CI_DIR)/3_ci.odb
 	signoff run $(SIGNOFF) --early $(CI_DIR)/3_ci.odb --out build/signoff-early 2>&1 | tee build/signoff-early.log
 	openroad -python -exit -no_splash scripts/check_floorplan.py $(CI_DIR)/3_ci.odb
 

@@ -130,19 +130,13 @@ opt
 # slow corner before placement. Five rounds of delay restructuring after
 # choice computation met it with 145 ps to spare, for 2% more cell area and
 # five times the run time.
-# CI places the design only to check constraints, floorplan and scan
-# (SYNTH_QUICK=1), so it maps with the default script.
 set delay_script {&get -n; &st; &dch; &nf}
 for {set round 0} {$round < 5} {incr round} {
     append delay_script {; &st; &syn2; &if -g -K 6; &synch2; &nf}
 }
 append delay_script {; &put; buffer -c; topo; stime -c; upsize -c; dnsize -c}
-if {[info exists ::env(SYNTH_QUICK)] && $::env(SYNTH_QUICK) eq "1"} {
-    abc {*}$liberty_args {*}$dont_use_args -constr $constraints -D $period_ps
-} else {
-    abc {*}$liberty_args {*}$dont_use_args -constr $constraints -D $period_ps \
-        -script +[string map {" " ","} [string map {"; " ";"} $delay_script]]
-}
+abc {*}$liberty_args {*}$dont_use_args -constr $constraints -D $period_ps \
+    -script +[string map {" " ","} [string map {"; " ";"} $delay_script]]
 select -assert-none t:\$*
 
 # ----------------------------------------------------------------------
