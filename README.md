@@ -235,9 +235,11 @@ Open (see `signoff/pending`):
 - CI took 31.6 minutes (1,896 s) from a clean clone with an empty HOME at
   commit 7b78ac4, beside run r13's placement, over the 20-minute aim.
   Synthesis takes 17 of them (815 s in ABC's delay script) and placement
-  8. A quicker synthesis script for CI would change the synthesis
-  stage's inputs, so it was left out while run r13 was built. CI passes
-  with mutants open.
+  8. CI synthesis with ABC's default script (commit 2048787) took CI to
+  26.1 minutes (1,567 s) beside run r13's detailed routing, but its
+  smaller netlist fills 53.69% of the core at the floorplan, and CI's
+  floorplan check (55% within 0.5) failed on it, so it was reverted.
+  CI passes with mutants open.
 
 The design is not signed off.
 
