@@ -32,23 +32,9 @@ set summary $reports_dir/eco_route_summary.txt
 file delete $summary
 timing_summary "extracted" $summary
 
-# Threshold swaps come first, while every net still has its extracted
-# parasitics, since they need no new wire; repair then buffers and sizes
-# what is left, mostly long nets.
-source $flow_dir/vt_swap.tcl
-swap_setup_paths 10.0 $summary
-timing_summary "after threshold swaps" $summary
-
-# Nets keep their extracted parasitics until repair changes them, and are
-# then estimated from placement. With no estimate source at all, every
-# buffering move failed (RSZ-0075) and new nets were timed with no wire.
-est::set_parasitics_src placement
-
 # ----------------------------------------------------------------------
 # Netlist before repair
 # ----------------------------------------------------------------------
-
-remove_fillers
 
 proc footprint {inst} {
     regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] {} cell
@@ -81,20 +67,44 @@ foreach net [$block getNets] {
 # Repair
 # ----------------------------------------------------------------------
 
+remove_fillers
 global_route -start_incremental
+
+# Repair buffers and sizes, mostly on long nets. Nets keep their extracted
+# parasitics until repair changes them, and are then estimated from
+# placement. With no estimate source at all, every buffering move failed
+# (RSZ-0075) and new nets were timed with no wire.
+est::set_parasitics_src placement
 
 # Slew and capacitance take a 10% margin, since the new nets carry no
 # extracted parasitics until the next extraction.
 repair_design -slew_margin 10 -cap_margin 10
 timing_summary "after repair_design" $summary
 
-repair_timing -setup -setup_margin 10 -skip_gate_cloning -verbose
-timing_summary "after setup repair" $summary
+# Setup is left to the swaps and drive steps below: repair_timing took
+# about 30 s an iteration here on the repair stage's database, against the
+# few hundred endpoints left.
 
 unset_dont_use {HB*xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 set_dont_use {HB*xp67_ASAP7_75t_L}
 timing_summary "after hold repair" $summary
+
+# Threshold swaps and drive steps close what repair left, on the nets'
+# extracted parasitics where they still stand: a swap needs no new wire,
+# and a drive step only a short move. They come after the repairs, since
+# a cell changed outside a repair command leaves the estimator's state
+# inconsistent and the next repair stops (EST-0104). The matcher's
+# iteration loop was left at the repair stage with its smallest-drive
+# cells already SLVT and slews up to 175 ps, so cells on paths within the
+# margin step up a drive where their output slew exceeds 60 ps, and the
+# stepped cells are swapped again.
+source $flow_dir/vt_swap.tcl
+swap_setup_paths 10.0 $summary
+timing_summary "after threshold swaps" $summary
+size_up_paths 10.0 60.0 $summary
+swap_setup_paths 10.0 $summary
+timing_summary "after drive steps" $summary
 
 # ----------------------------------------------------------------------
 # Legalization
@@ -111,11 +121,12 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# No mirroring pass: it would flip routed cells, and each flipped cell's
+# nets would be routed again.
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-optimize_mirroring
 check_placement -verbose
 
 # ----------------------------------------------------------------------
@@ -157,8 +168,10 @@ dict for {name net} $dirty {
 puts "eco_route: [dict size $dirty] nets to route again, $destroyed wires removed"
 
 global_route -end_incremental {*}$incremental_options -congestion_report_file $reports_dir/congestion_eco.rpt
-estimate_parasitics -global_routing
-timing_summary "re-routed globally (scaled RC)" $summary
+# No timing is read here: in this session the global router holds routes
+# only for the nets it routed again (a trial on the repair stage's
+# database read +240 ps of setup slack), so the next figures come from the
+# extraction of the routed result.
 
 # A database that needed no repair keeps its detailed routes as they are.
 # The router can stop with DRT-1231 on a pin of an untouched net next to a

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# vt_swap.tcl  LVT to SLVT swaps on the paths within a setup margin
+# vt_swap.tcl  Threshold swaps and drive steps on the paths within a setup margin
 # ----------------------------------------------------------------------
 
 # An LVT cell's SLVT twin has the same name with _SL for _L, the same
@@ -77,4 +77,93 @@ proc slvt_share {} {
         }
     }
     return [list $slvt $cells]
+}
+
+# ----------------------------------------------------------------------
+# Drive-strength steps on the same paths
+# ----------------------------------------------------------------------
+
+# The next stronger cell of the same function and threshold: the same name
+# with a larger drive number (x1 to x2, BUFx3 to BUFx4), skipping the
+# fractional drives that the flow does not use (x1p5, xp33 and the like).
+# Returns "" where there is none.
+proc next_drive {master} {
+    if {![regexp {^([A-Za-z0-9]+?)x([0-9]+)(f?)_ASAP7_75t_(L|SL|R)$} $master -> base drive fast vt]} {
+        return ""
+    }
+    set best ""
+    set best_drive 0
+    foreach lib_cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$vt] {
+        set name [get_name $lib_cell]
+        if {![regexp "^${base}x(\[0-9\]+)(f?)_ASAP7_75t_${vt}\$" $name -> other other_fast]} {
+            continue
+        }
+        if {$other <= $drive || [get_property $lib_cell dont_use]} {
+            continue
+        }
+        if {$best eq "" || $other < $best_drive || ($other == $best_drive && $other_fast eq "")} {
+            set best $name
+            set best_drive $other
+        }
+    }
+    return $best
+}
+
+# Each pass steps up the drive of every cell on the worst path to each
+# endpoint within the margin (ps) at SS whose output slew there exceeds
+# slew_limit (ps), then times again; a cell is stepped once a pass.
+# Register, clock, tie and clock-gate cells keep their size. Returns the
+# cells resized. Resized cells are wider, so the caller legalizes them.
+proc size_up_paths {margin slew_limit {report ""} {passes 4}} {
+    set resized 0
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set ends [find_timing_paths -path_delay max -corner ss -group_path_count 5000 \
+            -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+        if {[llength $ends] == 0} {
+            break
+        }
+        set done [dict create]
+        set count 0
+        foreach path_end $ends {
+            foreach point [get_property $path_end points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} {
+                    continue
+                }
+                set cell [get_cells -quiet -of_objects $pin]
+                if {$cell eq ""} {
+                    continue
+                }
+                set name [get_name $cell]
+                if {[dict exists $done $name] || [string match clkbuf* $name]} {
+                    continue
+                }
+                dict set done $name 1
+                set master [get_property $cell ref_name]
+                if {[regexp {^(DFF|SDF|ICG|TIE|DHL|DLL)} $master]} {
+                    continue
+                }
+                if {[get_property $pin slew_max] <= $slew_limit} {
+                    continue
+                }
+                set bigger [next_drive $master]
+                if {$bigger ne ""} {
+                    replace_cell $cell $bigger
+                    incr count
+                }
+            }
+        }
+        incr resized $count
+        set line "size pass $pass: [llength $ends] endpoints within $margin ps, $count cells a drive step up"
+        puts $line
+        if {$report ne ""} {
+            set handle [open $report a]
+            puts $handle $line
+            close $handle
+        }
+        if {$count == 0} {
+            break
+        }
+    }
+    return $resized
 }
