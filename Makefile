@@ -218,14 +218,16 @@ $(STAMP_DIR)/handoff_check.stamp: $(HANDOFF_DIR)/inkberry_arb_ff.lib $(HANDOFF_D
 # The whole sign-off run, then the project's own checks of what it does not
 # measure. Every part runs even when an earlier one fails, and the target
 # fails if any did.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv;
+# SIGNOFF_JOBS sets the cores it uses.
 SIGNOFF_DIR   := build/signoff
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 12
 
 signoff: $(RESULTS_DIR)/6_final.gds
 	@mkdir -p $(LOG_DIR)
 	@status=0; \
-	signoff run $(SIGNOFF) -j 12 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
+	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory project_checks || status=1; \
 	exit $$status
 
