@@ -25,7 +25,7 @@ r09    r07's netlist, flow e0415c7  clock tree  +30.8      0.0            not ru
 r10    RTL 547154c, flow 7c24318    global rt.  +32.2      0.0            +10.9        not clear  .          .          19,434
 r11    RTL 547154c, flow ed2a23a    global rt.  -348.1     -29,644.2      +1.9         0          .          .          19,365
 r12    RTL 547154c, flow 31e05a9    sign-off    -87.7      -482.8         +6.5         0          0          104,924    20,437
-r13    RTL 547154c, flow 159f37e    repair      -74.2      -5,063.4       +10.1        0          .          105,627    not read
+r13    RTL 547154c, flow a573c13    sign-off    -28.5      -249.0         +8.9         0          0          106,319    14,270
 =====  ===========================  ==========  =========  =============  ===========  =========  =========  =========  ============
 
 Cells are the synthesized netlist's for r01 and the placed design's,
@@ -52,10 +52,14 @@ global routes after the repair stage), overflow is that of global
 routing and its incremental re-routes, and DRC is the count left by the
 detailed router. Its whole sign-off gave SIGNOFF FAIL on ``slack`` and
 ``electrical``.
-For run r13 slack and hold are those of the repair stage on global
-routes with the wire capacitance scaled by 1.4 (``flow/layer_rc.tcl``),
-cells are the repaired design's core cells, and overflow is global
-routing's and that of its incremental re-routes.
+For run r13, as for r12, slack and hold are sign-off's on parasitics
+extracted from the routed layout (-74.2 ps, -5,063.4 ps and +10.1 ps on
+global routes with the wire capacitance scaled by 1.4 after the repair
+stage), cells are the final design's core cells without fill
+(``scripts/check_layout.py``) and area is sign-off's cell area without
+the macros (r12 on that measure: 13,976.9 um2). Its
+whole sign-off gave SIGNOFF FAIL on ``slack`` and ``electrical`` (6 pins
+over the slew limit at FF).
 
 2 Records
 =========
@@ -94,4 +98,6 @@ routing's and that of its incremental re-routes.
   with the wire capacitance scaled by 1.4 after global routing, as
   measured on r12's worst path, setup taken by threshold swaps instead of
   ``repair_timing`` (setup -74.2 ps on the scaled global routes, 10.9%
-  SLVT), and the mutant survivors' output hashes.
+  SLVT), and the mutant survivors' output hashes; detailed routing clean
+  in 1 hour 46 minutes, the routed ECO with drive steps, and the whole
+  sign-off (setup -28.5 ps on 20 endpoints, 6 slew pins at FF).

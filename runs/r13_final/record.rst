@@ -19,9 +19,11 @@ Stage               Change                                        Cause
 ``grepair``         wire capacitance x1.4 on M2 to M7, design     r12's extraction gave 37 to 46% more wire
                     repair with 10% margins, then LVT-to-SLVT     capacitance on the worst path's nets than the
                     swaps on every path within 20 ps              global-route estimate (section 3)
-``eco``             design repair, swaps and setup repair on      r12's threshold swaps alone left -88.0 ps
-                    extracted parasitics with an incremental      and 703 slew pins
-                    re-route, then threshold swaps
+``eco``             design and hold repair on extracted           r12's threshold swaps alone left -88.0 ps
+                    parasitics, threshold swaps and drive steps   and 703 slew pins; the paths left at the
+                    on the paths within 10 ps, an incremental     repair stage had SLVT cells of the smallest
+                    re-route, then threshold swaps on a new       drive (section 6)
+                    extraction (flow of commit a573c13)
 ==================  ============================================  ==============================================
 
 2 Mutant survivors against the unmutated outputs
@@ -200,5 +202,151 @@ grant arbiter's ``priority_mask`` register to ``output_open[10]``, with
 fifteen cells, all SLVT, most of them of the smallest drive (``AND3x1``
 at 175 ps of slew into 16 fF, ``OR4x1``, ``OR5x1``). It needs larger
 cells, which the swaps cannot give, since a larger cell has another
-footprint. The routed ECO's ``repair_timing`` sizes them and legalizes
-the resized cells.
+footprint. The routed ECO steps them up a drive and legalizes the
+resized cells (section 8).
+
+7 Detailed routing
+==================
+
+The first detailed routing of r13 was stopped at the end of a session,
+in its second pass. It was started again from the unchanged repair-stage
+database and ran to the end on fourteen threads: 1 hour 40 minutes of
+routing (1 hour 46 minutes for the stage, against 2 hours 48 minutes in
+r12), 53,323 markers after the first pass, 10,675 after the second,
+248 after the fourth and 0 at the end. Wire length 978,380 um, 1,420,874
+vias.
+
+8 Routed ECO
+============
+
+Trials before the run, on the repair stage's database with placement
+estimates in a session of its own, decided the stage's form:
+
+* ``repair_timing -setup`` took about 30 s an iteration (10 iterations
+  in five minutes on one thread, 351 endpoints), so it was dropped.
+* Threshold swaps made before a repair command stopped that repair with
+  ``[ERROR EST-0104] inconsistent parasitics state``, so the swaps and
+  drive steps come after ``repair_design`` and hold repair.
+* The drive steps (``size_up_paths`` in ``flow/vt_swap.tcl``) took that
+  trial from -152.0 ps to -122.3 ps of setup slack and from -12,488 to
+  -3,345 ps of total with 598 cells.
+
+The stage's summary on r13's extracted parasitics
+(``reports/eco_route_summary.txt``), before the incremental re-route:
+
+::
+
+    extracted                          setup WNS   -75.8 ps  TNS   -1663.1 ps at SS, hold WNS    4.8 ps at FF
+    after repair_design                setup WNS   -64.8 ps  TNS    -940.6 ps at SS, hold WNS    4.8 ps at FF
+    after hold repair                  setup WNS   -64.8 ps  TNS    -940.6 ps at SS, hold WNS   10.2 ps at FF
+    setup pass 1: 94 endpoints within 10.0 ps, 32 cells to SLVT
+    ...
+    after threshold swaps              setup WNS   -43.7 ps  TNS    -622.5 ps at SS, hold WNS   10.2 ps at FF
+    size pass 1: 80 endpoints within 10.0 ps, 120 cells a drive step up
+    size pass 2: 14 endpoints within 10.0 ps, 33 cells a drive step up
+    size pass 3: 9 endpoints within 10.0 ps, 17 cells a drive step up
+    size pass 4: 7 endpoints within 10.0 ps, 10 cells a drive step up
+    ...
+    after drive steps                  setup WNS     0.5 ps  TNS       0.0 ps at SS, hold WNS   10.2 ps at FF
+
+``repair_design`` buffered 18 nets (26 buffers) and hold repair added 4
+buffers. The last line times the resized cells on their old extracted
+wires, before legalization moved them. 689 nets lost their wires and
+were routed again (644 had detailed wires). Detailed routing stopped once
+with ``[ERROR DRT-1231] Pin u_matcher.request\[680\]_reg/SE does not
+have access point``, on a net next to a changed cell; the stage removed
+that net's wires and routed again, as it is written to do.
+
+After the re-route (37 minutes of detailed routing, including the stopped
+first attempt; 0 markers at the end) and a new extraction, the swap stage
+(``reports/eco.txt``):
+
+::
+
+    before (extracted)           setup WNS   -70.0 ps  TNS  -1121.9 ps at SS, hold WNS    8.9 ps at FF
+    after setup swaps            setup WNS   -28.5 ps  TNS   -249.0 ps at SS, hold WNS    8.9 ps at FF
+    slew: 0 net drivers to SLVT
+    cells swapped to SLVT: 53; SLVT cells now 11613 of 105672
+
+The drive steps did not hold once the resized cells were legalized and
+their nets routed again: the extracted setup slack went from -75.8 ps
+before the stage to -70.0 ps after it, where the steps on the old wires
+read +0.5 ps. The swaps on the new extraction then left -28.5 ps. The
+flow's slew report at SS (``reports/eco_slew_before.txt``) lists no pin.
+
+The ECO stage took 69 minutes (20:24 to 21:33 with the GDS).
+
+A note on the stamps: ``flow/vt_swap.tcl`` is an input of the repair
+stage too, and gained the drive-step procedures after that stage had run.
+The repair stage does not call them, so they change nothing it computes.
+The first start of ``make signoff`` saw the new content and began the
+repair stage again; it was stopped within two minutes, before it wrote a
+database, but after it had rewritten the stage's log and summary. The
+figures of that stage stand in section 6. The repair stage's database was
+then given a new date so that make would keep it.
+
+9 Paths left after the ECO
+==========================
+
+Timing of the final database on the flow's own extraction
+(``5_eco_repaired.spef``, read for both corners in a session of its own,
+one thread) leaves 20 endpoints below zero at SS, -28.5 ps at worst and
+-249.0 ps in all, every one in the matcher: 17 start at two grant
+arbiters' ``priority_mask`` registers (``output_port[0]`` bit 29 and
+``output_port[30]`` bit 27) and end at ``output_open``, ``won`` or
+``request`` registers; three start at ``request[533]`` and
+``request[576]``. The worst path's largest delays are now wire delays and
+loads, not small cells:
+
+* a 28-load net driven by ``wire17870`` (``BUFx24``, 51.5 fF) gives its
+  far load ``_155776_`` 159.5 ps of delay at 32.9 ps of slew, so about
+  120 ps is the wire;
+* ``_136376_`` (``OA222x2``, the largest drive of its function) drives
+  26.2 fF at 154.5 ps of slew.
+
+The drive steps cannot mend either. The next round needs the long net
+split and buffered near its far loads (what ``repair_timing``'s buffer and
+load-split moves do, were it fast enough here), or the matcher's two
+arbiters placed nearer their loads.
+
+10 Sign-off
+===========
+
+One whole ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=9`` at
+commit d526b3b on the final database (``logs/signoff.log``; the figures
+are in ``runs/signoff.csv``):
+
+::
+
+    FAIL  electrical   11 of 13 items passed, 1330 s
+            fail slew/func/FF: 6 pins over; worst _155849_/A1 0.3248 ns (at most 0.32), _156040_/C1 0.3246 ns (at most 0.32)
+            fail slew/shift/FF: 6 pins over; worst _155849_/A1 0.3248 ns (at most 0.32), _156040_/C1 0.3246 ns (at most 0.32)
+    FAIL  slack        41 of 42 items passed, 1335 s
+            fail setup/func/SS: -0.028485 ns (at least 0), u_matcher.output_port[0].u_grant_arbiter.priority_mask[29]_reg/QN to u_matcher.output_open[20]_reg/D; 20 of 26778 endpoints miss, by 0.249 ns in all
+    OPEN  ir           0 of 2 items passed, 1956 s
+            fail drop/VDD: 10.042 % (at most 3), 70.3 mV at bank[5].u_voq_bank.u_voq_ram.u_macro (211.81, 60.144)
+            fail drop/VSS: 10.767 % (at most 3), 75.4 mV at bank[2].u_voq_bank.u_voq_ram.u_macro (20.38, 96.48)
+    OPEN  mutants      1 of 2 items passed, 1979 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    PASS  routing      7 of 7 items passed, 4973 s
+    SIGNOFF FAIL inkberry_arb (not signed off): 24 passed; failed: slack, electrical; open: mutants, ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+(The reasons of the two open rows, which repeat ``signoff/pending``, are
+left out above.) Sign-off's setup figure and its 20 endpoints equal the
+flow's own timing of the same database (section 9). Worst slack by
+corner, from sign-off's timing tables: setup -28.5, +241.9 and +374.9 ps
+at SS, TT and FF in func mode, +176.4, +435.7 and +576.9 ps in shift
+mode; hold +16.4, +12.4 and +8.9 ps in both. The 6 slew pins at FF were
+not traced to their drivers. The mutants draw is the same as in
+section 2; the ``tool:`` row was tried again by this run and stays open.
+
+The project's checks, run by the same target after sign-off, all passed:
+``XCHECK PASS``, ``SCAN PASS`` (8 chains), ``scripts/check_layout.py``
+(utilization 60.52%, SLVT 10.92% with 11,613 of 106,319 cells, grid
+tracks 11.25% on M6 and 21.79% on M7, nothing on M8, M9 or their vias),
+``scripts/check_gds.py`` and ``CLOCK PASS`` (``core_clk`` port registers
+within 19.4 ps of their mean at SS, limit 58.8 ps).
+
+``make handoff`` built every view from this database beside the
+sign-off run, and ``scripts/check_views.py`` passed every item
+(``doc/handoff.rst``, section 6).

@@ -8,53 +8,52 @@ matching. It returns grants with sequence numbers, egress notices and XOFF
 messages, and is configured over a 32-bit register ring on its own clock.
 The block is built for ASAP7 at 850 MHz with routing on M1 to M7 only.
 
-<img src="runs/r12_final/final.png" width="260" alt="routed layout of run r12">
+<img src="runs/r13_final/final.png" width="260" alt="routed layout of run r13">
 
 ## Targets and results
 
-The figures below come from run r12 (runs/r12_final/record.rst): the
-gated RTL frozen at commit 547154c in the turned outline, taken to a
-routed GDS by the flow of commit 31e05a9 (synthesis to the clock-tree
-stage are run r11's, whose stamps did not change) and judged by one whole
-`make signoff` at commit a6070a9, whose flow files are the same; the
-sign-off figures are in runs/signoff.csv. The picture above is that
-routed layout. The verdict is SIGNOFF FAIL: 24 checks passed, `slack`
-(setup at SS) and `electrical` (slew) failed, and `ir` and `mutants` are
-open on their rows in `signoff/pending`. The design is not signed off
-and release 1.0 is not cut.
+The figures below come from run r13 (runs/r13_final/record.rst): the
+gated RTL frozen at commit 547154c in the turned outline, rebuilt from a
+clean `build/` and taken to a routed GDS by the flow of commit a573c13
+(the routed ECO's; the stages before it are unchanged since commit
+159f37e), and judged by one whole `make signoff` at commit d526b3b,
+whose flow files are the same; the sign-off figures are in
+runs/signoff.csv. The picture above is that routed layout. The verdict
+is SIGNOFF FAIL: 24 checks passed, `slack` (setup at SS, by
+28.5 ps) and `electrical` (slew at FF, 6 pins by up to 4.8 ps) failed,
+and `ir` and `mutants` are open on their rows in `signoff/pending`. The
+design is not signed off.
 
-| Target | Specification | Measured (r12) | Source |
+| Target | Specification | Measured (r13) | Source |
 |---|---|---|---|
 | Throughput, cycles between matchings | 10 | 10 | sign-off `bench`, run `workload` |
 | Throughput, lowest port | 217.6 Gb/s | 217.69 Gb/s | sign-off `bench`, run `workload` |
-| Setup at SS, 0.63 V, 100 C, 1.176 ns | slack >= 0 | **-87.7 ps** on 18 endpoints of the matcher's iteration loop (-482.8 ps in all); shift mode +120.8 ps | sign-off `slack` |
-| Hold at every corner | slack >= 0 | +6.5 ps at FF, +9.1 ps at TT, +13.5 ps at SS | sign-off `slack` |
-| Slew | <= 0.32 ns | **703 pins over at SS** (worst 0.39 ns), 130 at TT, 141 at FF | sign-off `electrical` |
-| Capacitance | Liberty limits | **2 pins over** (29.8 fF and 24.7 fF against 23.0 fF at SS) | sign-off `electrical` |
-| Clock skew at port registers | within 5% of the period of their mean (58.8 ps) | 23.9 ps at SS | sign-off `clocks` |
-| Clock insertion delay and skew | reported | insertion 314 ps at SS (191 ps at FF), skew 44.3 ps, clock pin slew 19.0 ps at TT (limit 60) | sign-off `clocks`, `scripts/clock_report.tcl` |
-| Utilization | 55% at floorplan | 59.67% routed | `scripts/check_layout.py` |
-| SLVT share of cells | <= 28% | 4.35% (4,564 of 104,924 cells) | `scripts/check_layout.py` |
+| Setup at SS, 0.63 V, 100 C, 1.176 ns | slack >= 0 | **-28.5 ps** on 20 of 26,778 endpoints, all in the matcher (-249 ps in all); +241.9 ps at TT, +374.9 ps at FF; shift mode +176.4 ps at SS | sign-off `slack` |
+| Hold at every corner | slack >= 0 | +8.9 ps at FF, +12.4 ps at TT, +16.4 ps at SS (both modes) | sign-off `slack` |
+| Slew | <= 0.32 ns | **6 pins over at FF** (worst 0.3248 ns at `_155849_/A1`), in both modes; none at SS or TT | sign-off `electrical` |
+| Capacitance | Liberty limits | no pin over | sign-off `electrical` |
+| Clock skew at port registers | within 5% of the period of their mean (58.8 ps) | 19.4 ps at SS (18.3 ps at FF) | sign-off `clocks`, `scripts/clock_report.tcl` |
+| Clock insertion delay and skew | reported | `core_clk` insertion 314.4 ps mean at SS (191.1 ps at FF), skew 41.9 ps at SS; `ring_clk` 102.3 ps, skew 4.2 ps; sign-off `clocks` passes 16 of 16 items | sign-off `clocks`, `scripts/clock_report.tcl` |
+| Utilization | 55% at floorplan | 60.52% routed | `scripts/check_layout.py` |
+| SLVT share of cells | <= 28% | 10.92% (11,613 of 106,319 cells) | `scripts/check_layout.py` |
 | Grid track share M6 / M7 | <= 15% / 25% | 11.25% / 21.79% of tracks | `scripts/check_layout.py` |
-| Static IR drop per rail | <= 3% | **10.03% on VDD, 10.75% on VSS** (r07: 32.0% and 33.3%) | sign-off `ir` |
+| Static IR drop per rail | <= 3% | **10.04% on VDD** (70.3 mV at the bank 5 queue macro), **10.77% on VSS** (75.4 mV at the bank 2 queue macro); r07: 32.0% and 33.3% | sign-off `ir` |
 | Shapes on M8, M9 and their vias | none | none in the database or the GDS | `scripts/check_layout.py`, `scripts/check_gds.py` |
-| DRC, LVS, antenna, routing | clean | routing 0 markers; DRC deck passed (67,838 markers in 15 rules that stock blocks break, not judged); LVS passed by tracing (the kit has no LVS deck); antenna not applicable (the kit has no antenna rules) | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| Power at TT, `workload` run | reported | 113.1 mW (macros 78.3 mW, clock 12.8 mW, leakage 2.0 mW); r07 144.7 mW | sign-off `power` |
-| Coverage, lines and branches | 90% | 99.7% and 99.6% | sign-off `coverage` |
+| DRC, LVS, antenna, routing | clean | routing passes (7 of 7 items), 0 markers left by the router; DRC passes (3 of 3 items), and the deck's run left 68,095 markers in 16 rules that sign-off does not judge (r12: 67,838 in 15; the added rule was not identified); LVS passed by tracing (the kit has no LVS deck); antenna not applicable (the kit has no antenna rules) | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| Power at TT, `workload` run | reported | 113.5 mW (r12: 113.1 mW; the split by kind was not read for r13) | sign-off `power` |
+| Coverage, lines and branches | 90% | passes (3 of 3 items); the figures were not read for r13 (r12, same RTL and testbench: 99.7% and 99.6%) | sign-off `coverage` |
 | Die outline | 1.5:1, goal 36,275 um2 | 232.200 x 156.060 um (36,237.1 um2) | sign-off `goals` |
 
 The design is one flat level, so sign-off's own timing is its flat
 timing. The project's own checks (`scripts/`) cover what sign-off does not
 measure: scan shift through every chain, four-state reset, utilization,
 SLVT share, grid track share, M8/M9 absence, and skew and insertion delay;
-`scripts/selftest.sh` shows each failing on a bad input. On r12's final
-database every project check passed, run by `make signoff` after the
-sign-off run: four-state reset (`scripts/xcheck.sh`), scan shift through
-all 8 chains of the routed netlist (`scripts/scan_shift.sh`), layout,
-GDS layers and the clock report. The last signed run before the clock
-gates, r07 (RTL 68d1f30), was SIGNOFF OPEN on `ir` and `electrical`
-(tie-net slew) with setup +10.5 ps and hold +0.5 ps at FF
-(runs/r06_full/record.rst).
+`scripts/selftest.sh` shows each failing on a bad input. On r13's final database every project check passed, run by `make signoff` after the sign-off run: four-state reset (`scripts/xcheck.sh`), scan shift through all 8 chains of the routed netlist (`scripts/scan_shift.sh`), layout, GDS layers and the clock report.
+The last signed run before the clock gates, r07 (RTL 68d1f30), was
+SIGNOFF OPEN on `ir` and `electrical` (tie-net slew) with setup +10.5 ps
+and hold +0.5 ps at FF (runs/r06_full/record.rst). Run r12 (flow
+31e05a9), the first routed run of the gated RTL, failed on setup
+(-87.7 ps) and slew (703 pins at SS).
 
 ## Closure since r07
 
@@ -145,10 +144,24 @@ scaled by 1.4. On those parasitics the global routes miss setup by
 minute on some 2,000 failing endpoints, so the repair stage takes setup
 by swapping the LVT cells of every path within 20 ps to SLVT, each pass
 timed on a fresh global-route estimate: setup -74.2 ps (total
--5,063.4 ps), hold +10.1 ps at FF, 10.9% of the cells SLVT. The paths
-left need larger cells of the matcher's iteration loop, which the routed
-ECO's repair sizes. Detailed routing of r13 was started at commit
-129e33f; no routed or signed-off figure of r13 exists yet.
+-5,063.4 ps), hold +10.1 ps at FF, 10.9% of the cells SLVT. Detailed
+routing ended clean in 1 hour 46 minutes (r12: 2 hours 48 minutes). On
+the extracted layout setup was -75.8 ps (total -1,663.1 ps), against
+r12's -132.1 ps, so the scaled capacitance predicted the routed timing
+within 2 ps. The routed ECO (flow of commit a573c13) repairs slew and
+hold on extracted parasitics, swaps thresholds, steps up the drive of
+small cells with slow outputs on the failing paths, routes the changed
+nets again (689 nets) and swaps thresholds on a new extraction: setup
+-28.5 ps on 20 endpoints, hold +8.9 ps at FF, 11.0% SLVT. The drive steps
+gained little once their cells were legalized and routed (-75.8 to
+-70.0 ps); what is left is wire delay on a 28-load net of the matcher
+(about 120 ps to its far load) and one cell of the largest drive, which
+need buffering, not larger cells (runs/r13_final/record.rst, section 9).
+The whole `make signoff` of r13 gave SIGNOFF FAIL on `slack` and
+`electrical` (6 pins over the slew limit at FF by up to 4.8 ps), with
+`ir` and `mutants` open; 24 checks passed. `make handoff`
+built every view from r13's final database and they all agree
+(`doc/handoff.rst`). The release run (`signoff run signoff/inkberry_arb.toml --release`) on the same database was started after the whole sign-off; its verdict is not recorded in this commit.
 
 ## Closed and open
 
@@ -175,44 +188,36 @@ Closed:
 - Hand-off views with constraint views that stand alone and timing views
   without supply pins, each timing view written in a session of its own,
   read against each other by `scripts/check_views.py` in `make handoff`:
-  built from run r12's final database, every item passes (2,586 signal
+  built from run r13's final database, every item passes (2,586 signal
   pins, die size, port budgets, both constraint views, 12,894 scan
   flip-flops); `doc/handoff.rst`, section 6.
 - Run r07: SIGNOFF OPEN on `ir` and `electrical` (runs/r06_full).
-- Run r12, the gated design routed clean: 24 sign-off checks pass, LVS,
-  DRC, routing, equivalence, gate-level simulation, clocks and power among
-  them, hold +6.5 ps at FF, and every project check passes.
+- Run r13, the gated design routed clean from a clean `build/`:
+  24 sign-off checks pass, LVS, DRC, routing, equivalence,
+  gate-level simulation, clocks and power among them, hold +8.9 ps at FF,
+  no capacitance miss, and slew met at SS and TT.
 
 Open (see `signoff/pending`):
-- Static IR drop: 10.03% on VDD and 10.75% on VSS by sign-off on run
-  r12's routed database (r07: 32.0% and 33.3%), against 3%. It needs feed rows inside the outline at most
-  38.9 um apart, which the seven-metal stack cannot give; the integration
-  notes state it as a requirement on the chip plan.
-- Setup and slew of the gated design: run r12's whole sign-off fails
-  `slack` (setup at SS -87.7 ps on 18 endpoints of the matcher's
-  iteration loop) and `electrical` (703 pins over the slew limit at SS,
-  two over their capacitance limit). Run r12 met the global-route timing
-  that r11 missed (setup -11.5 ps, hold +10.1 ps after the repair stage,
-  no slew violation) and routed clean, but extraction reads a few long
-  nets far slower than the global routes did (setup 132.1 ps short before
-  the threshold-swap ECO; runs/r12_final/record.rst, section 7). The
-  cause is the platform's wire capacitance, which reads about 40% low for
-  this design's dense upper-layer routing (37 to 46% on the worst path's
-  nets; runs/r13_final/record.rst, section 3). Run r13 repairs after
-  global routing with it scaled by 1.4 and takes setup by threshold
-  swaps; it has not yet been routed and signed off. Until it is, there is
-  no signed-off database, the hand-off views describe a design that
-  misses setup, and release 1.0 is not cut.
-- Release 1.0: the release run on r12's database gives SIGNOFF FAIL
-  (`slack`, `electrical`, `ir`, `mutants`), so release 1.0 is not cut.
-- Detailed routing took 2 hours 48 minutes in r12, an hour of it one
-  worker on the seventh pass; the net it searched was not identified.
+- Static IR drop: 10.04% on VDD and 10.77% on VSS by sign-off on run
+  r13's routed database (r12: 10.03% and 10.75%; r07: 32.0% and 33.3%),
+  against 3%. It needs feed rows inside the outline at most 38.9 um
+  apart, which the seven-metal stack cannot give; the integration notes
+  state it as a requirement on the chip plan.
+- Setup at SS: run r13's sign-off fails `slack` by 28.5 ps on 20
+  endpoints of the matcher (-249 ps in all), against r12's -87.7 ps. The
+  paths left need a long 28-load net split and buffered near its far
+  loads (runs/r13_final/record.rst, section 9); the routed ECO has no step
+  that does that, since `repair_timing` took about 30 s an iteration here.
+- Slew at FF: 6 pins over 0.32 ns by up to 4.8 ps (worst `_155849_/A1`,
+  0.3248 ns), in both modes; none at SS or TT (r12: 703 at SS).
+- Release 1.0: the design is not signed off, so release 1.0 is not cut. The release run on r13's database is not recorded in this commit; on r12's it gave SIGNOFF FAIL (`slack`, `electrical`, `ir`, `mutants`).
 - Run time of the flow: from a clean `build/` run r13 took 17 minutes to
   synthesis and the grid, one hour to place, 36 minutes for the clock
-  tree, one hour for global routing and 31 minutes for the repair stage;
-  with detailed routing (r12: 2 hours 48 minutes), the routed ECO and a
-  whole sign-off of about 70 minutes, a rebuild and sign-off take about
-  eight hours.
+  tree, one hour for global routing, 31 minutes for the repair stage,
+  1 hour 46 minutes for detailed routing and 69 minutes for the routed
+  ECO and the GDS; the whole sign-off took 83 minutes (4,973 s to the last check, beside the hand-off views). A rebuild and
+  sign-off take about seven and a half hours, which is more than one
+  working session; r13's routing was started twice for that reason.
 - Mutants: 25 of 30 caught since the clock gates (bar 85%), a row whose
   reason is the tool's: the three survivors that hold a clock gate open
   are the kind that sign-off replaces once its equivalence analysis ends,
@@ -232,8 +237,10 @@ Open (see `signoff/pending`):
   router-driven routability passes, whether its repairs are kept or not,
   so the placer makes one timing-driven pass and placement timing is
   worse than r10's (runs/r11_final/record.rst, section 4).
-- CI took 31.6 minutes (1,896 s) from a clean clone with an empty HOME at
-  commit 7b78ac4, beside run r13's placement, over the 20-minute aim.
+- CI passed in 27.6 minutes (1,655 s) at the last landed commit before
+  run r13's routing (aafe988), and took 31.6 minutes (1,896 s) from a
+  clean clone with an empty HOME at commit 7b78ac4, beside run r13's
+  placement; both are over the 20-minute aim.
   Synthesis takes 17 of them (815 s in ABC's delay script) and placement
   8. CI synthesis with ABC's default script (commit 2048787) took CI to
   26.1 minutes (1,567 s) beside run r13's detailed routing, but its
@@ -258,11 +265,11 @@ make ir_place      # the flow's static drop analysis of the placed design
 make groute        # clock trees, then global routing: 5_1_global.odb
 make grepair       # design and hold repair and threshold swaps on global-route parasitics (capacitance x1.4): 5_2_groute.odb
 make route         # detailed routing and fill: 5_route.odb
-make eco           # repair on extracted parasitics with an incremental re-route, then threshold swaps: 5_eco.odb
+make eco           # slew and hold repair, threshold swaps and drive steps on extracted parasitics, incremental re-route, threshold swaps on a new extraction: 5_eco.odb
 make final         # 6_final.odb, .def, .v, .gds
 make mutant_hash   # output hashes of the mutant survivors against the unmutated design (MUTANTS_DIR)
 make handoff       # abstract LEF, netlist and scan chains, SPEF, Liberty at SS, TT and FF, SDC per mode, read against each other
-make signoff       # the whole sign-off run, then the project's checks (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+make signoff       # the whole sign-off run, then the project's checks (SIGNOFF_FLAGS=--record renews runs/signoff.csv, SIGNOFF_JOBS sets its cores)
 make ci            # the test command of CI
 make model         # regenerate tests/cases from the reference model
 ```
