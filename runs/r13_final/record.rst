@@ -350,3 +350,13 @@ within 19.4 ps of their mean at SS, limit 58.8 ps).
 ``make handoff`` built every view from this database beside the
 sign-off run, and ``scripts/check_views.py`` passed every item
 (``doc/handoff.rst``, section 6).
+
+A trial after sign-off, in a session of its own on two threads, read the
+ECO's database with the flow's extraction for both corners, removed the
+fillers and ran ``repair_timing -setup -setup_margin 5
+-skip_gate_cloning -max_iterations 60`` on placement estimates for
+changed nets (31 endpoints within the margin). It stopped with
+``Signal 11 received`` in ``rsz::RepairSetup::repairSetup_Legacy`` right
+after its first report line (iteration 0, -28.485 ps), so
+``repair_timing`` cannot serve the next round on this database as it
+stands; the cause was not looked into.

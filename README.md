@@ -207,7 +207,8 @@ Open (see `signoff/pending`):
   endpoints of the matcher (-249 ps in all), against r12's -87.7 ps. The
   paths left need a long 28-load net split and buffered near its far
   loads (runs/r13_final/record.rst, section 9); the routed ECO has no step
-  that does that, since `repair_timing` took about 30 s an iteration here.
+  that does that: `repair_timing` took about 30 s an iteration in a trial,
+  and on the final database it stopped with a segmentation fault.
 - Slew at FF: 6 pins over 0.32 ns by up to 4.8 ps (worst `_155849_/A1`,
   0.3248 ns), in both modes; none at SS or TT (r12: 703 at SS).
 - Release 1.0: the design is not signed off, so release 1.0 is not cut. The release run on r13's database is not recorded in this commit; on r12's it gave SIGNOFF FAIL (`slack`, `electrical`, `ir`, `mutants`).
