@@ -165,4 +165,7 @@ to output, hold arcs included.
 * Static IR drop, 10.04% and 10.77% against 3% (section 4). Meeting the
   limit needs feed rows inside the outline at most 38.9 um apart, which
   the chip plan must provide (integration notes, section 3).
-* The release run on r13's database (``signoff run signoff/inkberry_arb.toml --release``) is not recorded in this commit; release 1.0 is not cut.
+* The release run on r13's database (``signoff run
+  signoff/inkberry_arb.toml --release``) gave SIGNOFF FAIL on ``slack``,
+  ``electrical``, ``ir`` and ``mutants``, 25 checks passing. Release 1.0
+  (tag ``v1.0``) is these views, not signed off.

@@ -360,3 +360,25 @@ changed nets (31 endpoints within the margin). It stopped with
 after its first report line (iteration 0, -28.485 ps), so
 ``repair_timing`` cannot serve the next round on this database as it
 stands; the cause was not looked into.
+
+11 Release run
+==============
+
+``signoff run signoff/inkberry_arb.toml --release -j 10`` under its own
+output folder, on the same final database after the whole sign-off
+(a first start beside the sign-off run was stopped with it; this is the
+second, complete run):
+
+::
+
+    FAIL  electrical   11 of 13 items passed, 1469 s
+    FAIL  slack        41 of 42 items passed, 1473 s
+    FAIL  mutants      1 of 2 items passed, 1778 s
+    FAIL  ir           0 of 2 items passed, 1786 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL inkberry_arb (not signed off): 25 passed; failed: mutants, ir, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars turn the two open rows (``ir``, ``mutants``) into
+fails, and its ``record`` check compares the figures in
+``runs/signoff.csv`` with the run's (17 of 17 pass). The electrical and
+slack items are those of section 10.

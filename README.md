@@ -22,7 +22,9 @@ runs/signoff.csv. The picture above is that routed layout. The verdict
 is SIGNOFF FAIL: 24 checks passed, `slack` (setup at SS, by
 28.5 ps) and `electrical` (slew at FF, 6 pins by up to 4.8 ps) failed,
 and `ir` and `mutants` are open on their rows in `signoff/pending`. The
-design is not signed off.
+design is not signed off. Release 1.0 is the commit that records this
+run's release run (tag `v1.0`): not signed off, with setup, slew at FF,
+IR drop and mutants open.
 
 | Target | Specification | Measured (r13) | Source |
 |---|---|---|---|
@@ -161,7 +163,7 @@ The whole `make signoff` of r13 gave SIGNOFF FAIL on `slack` and
 `electrical` (6 pins over the slew limit at FF by up to 4.8 ps), with
 `ir` and `mutants` open; 24 checks passed. `make handoff`
 built every view from r13's final database and they all agree
-(`doc/handoff.rst`). The release run (`signoff run signoff/inkberry_arb.toml --release`) on the same database was started after the whole sign-off; its verdict is not recorded in this commit.
+(`doc/handoff.rst`). The release run (`signoff run signoff/inkberry_arb.toml --release`) on the same database gave SIGNOFF FAIL on `slack`, `electrical`, `ir` and `mutants`, 25 checks passing (runs/r13_final/record.rst, section 11).
 
 ## Closed and open
 
@@ -211,7 +213,7 @@ Open (see `signoff/pending`):
   and on the final database it stopped with a segmentation fault.
 - Slew at FF: 6 pins over 0.32 ns by up to 4.8 ps (worst `_155849_/A1`,
   0.3248 ns), in both modes; none at SS or TT (r12: 703 at SS).
-- Release 1.0: the design is not signed off, so release 1.0 is not cut. The release run on r13's database is not recorded in this commit; on r12's it gave SIGNOFF FAIL (`slack`, `electrical`, `ir`, `mutants`).
+- Release 1.0 is the commit that records r13's release run (tag `v1.0`), and it is not signed off: its release run gives SIGNOFF FAIL on `slack`, `electrical`, `ir` and `mutants`.
 - Run time of the flow: from a clean `build/` run r13 took 17 minutes to
   synthesis and the grid, one hour to place, 36 minutes for the clock
   tree, one hour for global routing, 31 minutes for the repair stage,
