@@ -22,8 +22,8 @@ runs/signoff.csv. The picture above is that routed layout. The verdict
 is SIGNOFF FAIL: 24 checks passed, `slack` (setup at SS, by
 28.5 ps) and `electrical` (slew at FF, 6 pins by up to 4.8 ps) failed,
 and `ir` and `mutants` are open on their rows in `signoff/pending`. The
-design is not signed off. Release 1.0 is the commit that records this
-run's release run (tag `v1.0`): not signed off, with setup, slew at FF,
+design is not signed off. Release 1.0 is commit c02175c (tag `v1.0`), which records this
+run's release run: not signed off, with setup, slew at FF,
 IR drop and mutants open.
 
 | Target | Specification | Measured (r13) | Source |
@@ -213,7 +213,7 @@ Open (see `signoff/pending`):
   and on the final database it stopped with a segmentation fault.
 - Slew at FF: 6 pins over 0.32 ns by up to 4.8 ps (worst `_155849_/A1`,
   0.3248 ns), in both modes; none at SS or TT (r12: 703 at SS).
-- Release 1.0 is the commit that records r13's release run (tag `v1.0`), and it is not signed off: its release run gives SIGNOFF FAIL on `slack`, `electrical`, `ir` and `mutants`.
+- Release 1.0 is commit c02175c (tag `v1.0`), which records r13's release run, and it is not signed off: its release run gives SIGNOFF FAIL on `slack`, `electrical`, `ir` and `mutants`.
 - Run time of the flow: from a clean `build/` run r13 took 17 minutes to
   synthesis and the grid, one hour to place, 36 minutes for the clock
   tree, one hour for global routing, 31 minutes for the repair stage,
