@@ -33,7 +33,7 @@ SHELL       := /bin/bash
 # build/ may be a link into a cache that is not there yet.
 $(shell [ -L build ] && mkdir -p "$$(readlink -f build)")
 
-.PHONY: all platform synth floorplan pdn place cts groute grepair route eco final handoff signoff project_checks mutant_hash early bench check_floorplan ir_place \
+.PHONY: all platform synth floorplan pdn place cts groute grepair route eco split regswap final handoff signoff project_checks mutant_hash early bench check_floorplan ir_place \
         ci ci_signoff ci_flow model clean FORCE
 all: final
 
@@ -132,6 +132,8 @@ groute: $(RESULTS_DIR)/5_1_global.odb
 grepair: $(RESULTS_DIR)/5_2_groute.odb
 route: $(RESULTS_DIR)/5_route.odb
 eco:   $(RESULTS_DIR)/5_eco.odb
+split: $(RESULTS_DIR)/5_split.odb
+regswap: $(RESULTS_DIR)/5_regswap.odb
 final: $(RESULTS_DIR)/6_final.gds
 
 $(STAMP_DIR)/cts.stamp: $(RESULTS_DIR)/3_place.odb FORCE
@@ -173,7 +175,28 @@ $(RESULTS_DIR)/5_eco.odb: $(STAMP_DIR)/eco.stamp
 	$(call run,$(call ECO_RUN,extract,5_4_eco_route.odb,5_eco_repaired.spef) flow/eco.tcl,5_eco_extract2)
 	$(call run,$(call ECO_RUN,swap,5_4_eco_route.odb,5_eco_repaired.spef) flow/eco.tcl,5_eco)
 
-$(STAMP_DIR)/final.stamp: $(RESULTS_DIR)/5_eco.odb FORCE
+# Second round on the routed database: buffers on the long nets of the
+# near-critical paths, legalized with every other cell locked, an
+# incremental re-route of the changed nets, a new extraction by eco.tcl's
+# extraction step, and threshold swaps on it.
+$(STAMP_DIR)/split.stamp: $(RESULTS_DIR)/5_eco.odb FORCE
+	$(call stamp,$< $(RESULTS_DIR)/5_eco_repaired.spef flow/eco_split.tcl flow/load_split.tcl flow/eco.tcl flow/layer_rc.tcl \
+	    flow/vt_swap.tcl flow/libraries.tcl flow/timing_summary.tcl constraints/func.sdc $(PLATFORM), ROUTE_THREADS=$(ROUTE_THREADS))
+
+$(RESULTS_DIR)/5_split.odb: $(STAMP_DIR)/split.stamp
+	$(call run,env ECO_STEP=split openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco_split.tcl,5_split_route)
+	$(call run,$(call ECO_RUN,extract,5_5_split_route.odb,5_split.spef) flow/eco.tcl,5_split_extract)
+	$(call run,env ECO_STEP=swap openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco_split.tcl,5_split)
+
+# Threshold swaps of the registers on the paths within 10 ps, which the
+# swaps by name in vt_swap.tcl cannot find, on the second ECO's extraction.
+$(STAMP_DIR)/regswap.stamp: $(RESULTS_DIR)/5_split.odb FORCE
+	$(call stamp,$< $(RESULTS_DIR)/5_split.spef flow/eco_regswap.tcl flow/libraries.tcl flow/timing_summary.tcl constraints/func.sdc $(PLATFORM))
+
+$(RESULTS_DIR)/5_regswap.odb: $(STAMP_DIR)/regswap.stamp
+	$(call run,$(OPENROAD) flow/eco_regswap.tcl,5_regswap)
+
+$(STAMP_DIR)/final.stamp: $(RESULTS_DIR)/5_regswap.odb FORCE
 	$(call stamp,$< flow/final.tcl flow/stream_gds.py $(PLATFORM))
 
 $(RESULTS_DIR)/6_final.gds: $(STAMP_DIR)/final.stamp

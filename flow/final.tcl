@@ -7,7 +7,7 @@ set results_dir $::env(RESULTS_DIR)
 set reports_dir $::env(REPORTS_DIR)
 file mkdir $reports_dir
 
-read_db $results_dir/5_eco.odb
+read_db $results_dir/5_regswap.odb
 set block [ord::get_db_block]
 
 # The DEF is written beside the database, before any extraction could drop
