@@ -26,6 +26,7 @@ r10    RTL 547154c, flow 7c24318    global rt.  +32.2      0.0            +10.9 
 r11    RTL 547154c, flow ed2a23a    global rt.  -348.1     -29,644.2      +1.9         0          .          .          19,365
 r12    RTL 547154c, flow 31e05a9    sign-off    -87.7      -482.8         +6.5         0          0          104,924    20,437
 r13    RTL 547154c, flow a573c13    sign-off    -28.5      -249.0         +8.9         0          0          106,319    14,270
+r14    r13 + ECO, flow 510d38b      sign-off    +11.7      0.0            +8.9         0          0          106,354    14,278
 =====  ===========================  ==========  =========  =============  ===========  =========  =========  =========  ============
 
 Cells are the synthesized netlist's for r01 and the placed design's,
@@ -60,6 +61,12 @@ stage), cells are the final design's core cells without fill
 the macros (r12 on that measure: 13,976.9 um2). Its
 whole sign-off gave SIGNOFF FAIL on ``slack`` and ``electrical`` (6 pins
 over the slew limit at FF).
+Run r14 starts from r13's final database, and its figures are measured
+as r13's: slack (-0.1 ps after the second ECO's re-route on the flow's
+extraction, +11.7 ps after the register swaps) and hold are sign-off's,
+cells are the core cells without fill and area is sign-off's cell area
+without the macros. Its whole sign-off gave SIGNOFF OPEN, with only
+``ir`` and ``mutants`` open.
 
 2 Records
 =========
@@ -101,3 +108,9 @@ over the slew limit at FF).
   SLVT), and the mutant survivors' output hashes; detailed routing clean
   in 1 hour 46 minutes, the routed ECO with drive steps, and the whole
   sign-off (setup -28.5 ps on 20 endpoints, 6 slew pins at FF).
+* ``r14_final/record.rst``: r13's final database through a second routed
+  ECO that buffers the long nets of the paths within 15 ps (35 buffers,
+  59 nets routed again) and a stage that swaps the registers of the last
+  paths to SLVT, which the swaps by name had never reached; the whole
+  sign-off gives SIGNOFF OPEN with only ``ir`` and ``mutants`` open
+  (setup +11.7 ps, hold +8.9 ps, no slew miss).

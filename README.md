@@ -8,54 +8,54 @@ matching. It returns grants with sequence numbers, egress notices and XOFF
 messages, and is configured over a 32-bit register ring on its own clock.
 The block is built for ASAP7 at 850 MHz with routing on M1 to M7 only.
 
-<img src="runs/r13_final/final.png" width="260" alt="routed layout of run r13">
+<img src="runs/r14_final/final.png" width="260" alt="routed layout of run r14">
 
 ## Targets and results
 
-The figures below come from run r13 (runs/r13_final/record.rst): the
-gated RTL frozen at commit 547154c in the turned outline, rebuilt from a
-clean `build/` and taken to a routed GDS by the flow of commit a573c13
-(the routed ECO's; the stages before it are unchanged since commit
-159f37e), and judged by one whole `make signoff` at commit d526b3b,
-whose flow files are the same; the sign-off figures are in
-runs/signoff.csv. The picture above is that routed layout. The verdict
-is SIGNOFF FAIL: 24 checks passed, `slack` (setup at SS, by
-28.5 ps) and `electrical` (slew at FF, 6 pins by up to 4.8 ps) failed,
-and `ir` and `mutants` are open on their rows in `signoff/pending`. The
-design is not signed off. Release 1.0 is commit c02175c (tag `v1.0`), which records this
-run's release run: not signed off, with setup, slew at FF,
-IR drop and mutants open.
+The figures below come from run r14 (runs/r14_final/record.rst): run
+r13's routed database of the gated RTL frozen at commit 547154c (turned
+outline, rebuilt from a clean `build/` by the flow of commit a573c13)
+taken through a second routed ECO and a register-swap stage by the flow
+of commit 510d38b, and judged by one whole `make signoff` at commit
+510d38b; the sign-off figures are in runs/signoff.csv. The picture above
+is that routed layout. The verdict is SIGNOFF OPEN: every check that
+failed is on its row in `signoff/pending`, `ir` (static drop, the
+design's miss, after three measured attempts) and `mutants` (a row whose
+reason is the tool's); all other checks pass, setup and slew among them.
+SIGNOFF OPEN is not signed off. Release 1.0 is commit c02175c (tag
+`v1.0`), which records run r13's release run: not signed off.
 
-| Target | Specification | Measured (r13) | Source |
+| Target | Specification | Measured (r14) | Source |
 |---|---|---|---|
 | Throughput, cycles between matchings | 10 | 10 | sign-off `bench`, run `workload` |
 | Throughput, lowest port | 217.6 Gb/s | 217.69 Gb/s | sign-off `bench`, run `workload` |
-| Setup at SS, 0.63 V, 100 C, 1.176 ns | slack >= 0 | **-28.5 ps** on 20 of 26,778 endpoints, all in the matcher (-249 ps in all); +241.9 ps at TT, +374.9 ps at FF; shift mode +176.4 ps at SS | sign-off `slack` |
+| Setup at SS, 0.63 V, 100 C, 1.176 ns | slack >= 0 | +11.7 ps (r13: -28.5 ps); +253.0 ps at TT, +384.0 ps at FF; shift mode +176.4 ps at SS | sign-off `slack` |
 | Hold at every corner | slack >= 0 | +8.9 ps at FF, +12.4 ps at TT, +16.4 ps at SS (both modes) | sign-off `slack` |
-| Slew | <= 0.32 ns | **6 pins over at FF** (worst 0.3248 ns at `_155849_/A1`), in both modes; none at SS or TT | sign-off `electrical` |
-| Capacitance | Liberty limits | no pin over | sign-off `electrical` |
-| Clock skew at port registers | within 5% of the period of their mean (58.8 ps) | 19.4 ps at SS (18.3 ps at FF) | sign-off `clocks`, `scripts/clock_report.tcl` |
-| Clock insertion delay and skew | reported | `core_clk` insertion 314.4 ps mean at SS (191.1 ps at FF), skew 41.9 ps at SS; `ring_clk` 102.3 ps, skew 4.2 ps; sign-off `clocks` passes 16 of 16 items | sign-off `clocks`, `scripts/clock_report.tcl` |
-| Utilization | 55% at floorplan | 60.52% routed | `scripts/check_layout.py` |
-| SLVT share of cells | <= 28% | 10.92% (11,613 of 106,319 cells) | `scripts/check_layout.py` |
+| Slew | <= 0.32 ns | no pin over; worst 0.2905 ns at SS, 0.2692 ns at TT, 0.2682 ns at FF (r13: 6 pins over at FF) | sign-off `electrical` |
+| Capacitance | Liberty limits | no pin over (worst 19.92 of 23.04 fF at FF) | sign-off `electrical` |
+| Clock skew at port registers | within 5% of the period of their mean (58.8 ps) | 22.7 ps at SS, 21.2 ps at FF by sign-off; 19.4 ps at SS by `scripts/clock_report.tcl` | sign-off `clocks`, `scripts/clock_report.tcl` |
+| Clock insertion delay and skew | reported | `core_clk` insertion 314.4 ps mean at SS (191.2 ps at FF), skew 41.9 ps at SS; `ring_clk` 102.3 ps, skew 4.2 ps; sign-off `clocks` passes 16 of 16 items | sign-off `clocks`, `scripts/clock_report.tcl` |
+| Utilization | 55% at floorplan | 60.54% routed | `scripts/check_layout.py` |
+| SLVT share of cells | <= 28% | 10.97% (11,668 of 106,354 cells) | `scripts/check_layout.py` |
 | Grid track share M6 / M7 | <= 15% / 25% | 11.25% / 21.79% of tracks | `scripts/check_layout.py` |
 | Static IR drop per rail | <= 3% | **10.04% on VDD** (70.3 mV at the bank 5 queue macro), **10.77% on VSS** (75.4 mV at the bank 2 queue macro); r07: 32.0% and 33.3% | sign-off `ir` |
 | Shapes on M8, M9 and their vias | none | none in the database or the GDS | `scripts/check_layout.py`, `scripts/check_gds.py` |
-| DRC, LVS, antenna, routing | clean | routing passes (7 of 7 items), 0 markers left by the router; DRC passes (3 of 3 items), and the deck's run left 68,095 markers in 16 rules that sign-off does not judge (r12: 67,838 in 15; the added rule was not identified); LVS passed by tracing (the kit has no LVS deck); antenna not applicable (the kit has no antenna rules) | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| Power at TT, `workload` run | reported | 113.5 mW (r12: 113.1 mW; the split by kind was not read for r13) | sign-off `power` |
-| Coverage, lines and branches | 90% | passes (3 of 3 items); the figures were not read for r13 (r12, same RTL and testbench: 99.7% and 99.6%) | sign-off `coverage` |
+| DRC, LVS, antenna, routing | clean | routing passes (7 of 7 items), 0 markers left by the router; DRC passes (3 of 3 items), and the deck's run left 68,099 markers in 16 rules that sign-off does not judge (r12: 67,838 in 15; the added rule was not identified); LVS passed by tracing (the kit has no LVS deck); antenna not applicable (the kit has no antenna rules) | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| Power at TT, `workload` run | reported | 113.5 mW: macros 78.3, sequential 14.1, clock 12.8, combinational 8.3 mW; sign-off's internal (42.7), switching (10.7) and leakage (2.1 mW) figures add up to 55.5 mW, not to the total, which was not looked into | sign-off `power` |
+| Coverage, lines and branches | 90% | 99.68% of lines (621 of 623), 99.58% of branches (235 of 236) | sign-off `coverage` |
 | Die outline | 1.5:1, goal 36,275 um2 | 232.200 x 156.060 um (36,237.1 um2) | sign-off `goals` |
 
 The design is one flat level, so sign-off's own timing is its flat
 timing. The project's own checks (`scripts/`) cover what sign-off does not
 measure: scan shift through every chain, four-state reset, utilization,
 SLVT share, grid track share, M8/M9 absence, and skew and insertion delay;
-`scripts/selftest.sh` shows each failing on a bad input. On r13's final database every project check passed, run by `make signoff` after the sign-off run: four-state reset (`scripts/xcheck.sh`), scan shift through all 8 chains of the routed netlist (`scripts/scan_shift.sh`), layout, GDS layers and the clock report.
+`scripts/selftest.sh` shows each failing on a bad input. On r14's final database every project check passed, run by `make signoff` after the sign-off run: four-state reset (`scripts/xcheck.sh`), scan shift through all 8 chains of the routed netlist (`scripts/scan_shift.sh`), layout, GDS layers and the clock report.
 The last signed run before the clock gates, r07 (RTL 68d1f30), was
 SIGNOFF OPEN on `ir` and `electrical` (tie-net slew) with setup +10.5 ps
 and hold +0.5 ps at FF (runs/r06_full/record.rst). Run r12 (flow
 31e05a9), the first routed run of the gated RTL, failed on setup
-(-87.7 ps) and slew (703 pins at SS).
+(-87.7 ps) and slew (703 pins at SS); run r13 failed on setup
+(-28.5 ps) and slew at FF (6 pins).
 
 ## Closure since r07
 
@@ -165,6 +165,23 @@ The whole `make signoff` of r13 gave SIGNOFF FAIL on `slack` and
 built every view from r13's final database and they all agree
 (`doc/handoff.rst`). The release run (`signoff run signoff/inkberry_arb.toml --release`) on the same database gave SIGNOFF FAIL on `slack`, `electrical`, `ir` and `mutants`, 25 checks passing (runs/r13_final/record.rst, section 11).
 
+Run r14 (runs/r14_final/record.rst) takes r13's final database through
+two new stages (flow of commit 510d38b). The paths r13 left lost their
+time on wire delay of wide nets (one buffer driving 28 loads over 40 by
+30 um, 75 to 103 ps to its far loads and the 6 slew pins at FF) and on a
+cell at its largest drive, so the `split` stage buffers the long nets of
+the paths within 15 ps (35 buffers on 25 nets, each kept only where it
+gains at its driver), legalizes them with every other cell locked and
+routes the 59 changed nets again (clean in 59 minutes): extracted setup
+-0.1 ps, hold +8.9 ps. The threshold swaps of every stage look cells up
+by their database name, where a register keeps its bus index escaped,
+so no register had ever been swapped; the `regswap` stage swaps the 4
+registers of the paths within 10 ps through the timer: +11.7 ps. The
+whole `make signoff` of r14 gave SIGNOFF OPEN, with only `ir` and
+`mutants` open on their rows and 26 checks passing, and every project
+check passed. `make handoff` built every view from r14's final database
+and they all agree (`doc/handoff.rst`).
+
 ## Closed and open
 
 Closed:
@@ -172,61 +189,57 @@ Closed:
   `ITERATIONS` = 5 (4 to 6 accepted).
 - Testbench of twelve runs against the Python reference model, including
   a queue filled to 16,383 cells with drops of the same and another
-  profile; sign-off's `bench` and `coverage` (99.7% of lines, 99.6% of
-  branches) pass on the gated RTL, and the four-state reset check passes.
+  profile; sign-off's `bench` and `coverage` (99.68% of lines, 99.58% of
+  branches, run r14) pass on the gated RTL, and the four-state reset check
+  passes.
 - The design reviews' cases, the clock gate review (G1 to G5) and the
   closure plan review (C1 to C5), each with its test or run
   (`doc/design_review.rst`).
 - The flow from RTL to GDS under make, now with one tie cell for each
   constant pin, the paired grid, SRAM clock gates placed at their macros
   and fed like the SRAM buffers, a 15 ps hold margin, the flow's own
-  grid analysis (`make ir_place`), and placement driven by the global
-  router's congestion, with which global routing of the gated design
-  clears its overflow (run r11).
+  grid analysis (`make ir_place`), placement driven by the global
+  router's congestion (run r11), and two routed ECO rounds with their
+  re-routes and a register-swap stage (run r14).
+- Setup and slew at every corner in both modes (run r14: setup +11.7 ps
+  at SS, hold +8.9 ps at FF, worst slew 0.2905 ns).
 - `scripts/clock_report.tcl` counted the same 2,448 `core_clk` port
   registers as sign-off on r07's database (the scan ports' first and last
-  chain registers had been left out); on r12's it counts 2,447, not
-  compared with sign-off's count.
+  chain registers had been left out); on r14's it counts 2,447, the same
+  number as sign-off's `clocks` check.
 - Hand-off views with constraint views that stand alone and timing views
   without supply pins, each timing view written in a session of its own,
   read against each other by `scripts/check_views.py` in `make handoff`:
-  built from run r13's final database, every item passes (2,586 signal
+  built from run r14's final database, every item passes (2,586 signal
   pins, die size, port budgets, both constraint views, 12,894 scan
   flip-flops); `doc/handoff.rst`, section 6.
 - Run r07: SIGNOFF OPEN on `ir` and `electrical` (runs/r06_full).
-- Run r13, the gated design routed clean from a clean `build/`:
-  24 sign-off checks pass, LVS, DRC, routing, equivalence,
-  gate-level simulation, clocks and power among them, hold +8.9 ps at FF,
-  no capacitance miss, and slew met at SS and TT.
+- Run r14: SIGNOFF OPEN with only the `ir` row and the `mutants` row
+  (whose reason is the tool's) open, 26 checks passing, and every project
+  check passing on the same database.
 
 Open (see `signoff/pending`):
 - Static IR drop: 10.04% on VDD and 10.77% on VSS by sign-off on run
-  r13's routed database (r12: 10.03% and 10.75%; r07: 32.0% and 33.3%),
-  against 3%. It needs feed rows inside the outline at most 38.9 um
-  apart, which the seven-metal stack cannot give; the integration notes
-  state it as a requirement on the chip plan.
-- Setup at SS: run r13's sign-off fails `slack` by 28.5 ps on 20
-  endpoints of the matcher (-249 ps in all), against r12's -87.7 ps. The
-  paths left need a long 28-load net split and buffered near its far
-  loads (runs/r13_final/record.rst, section 9); the routed ECO has no step
-  that does that: `repair_timing` took about 30 s an iteration in a trial,
-  and on the final database it stopped with a segmentation fault.
-- Slew at FF: 6 pins over 0.32 ns by up to 4.8 ps (worst `_155849_/A1`,
-  0.3248 ns), in both modes; none at SS or TT (r12: 703 at SS).
+  r14's routed database (r13: the same; r07: 32.0% and 33.3%), against
+  3%. It needs feed rows inside the outline at most 38.9 um apart, which
+  the seven-metal stack cannot give; the integration notes state it as a
+  requirement on the chip plan.
 - Release 1.0 is commit c02175c (tag `v1.0`), which records r13's release run, and it is not signed off: its release run gives SIGNOFF FAIL on `slack`, `electrical`, `ir` and `mutants`.
-- Run time of the flow: from a clean `build/` run r13 took 17 minutes to
-  synthesis and the grid, one hour to place, 36 minutes for the clock
-  tree, one hour for global routing, 31 minutes for the repair stage,
-  1 hour 46 minutes for detailed routing and 69 minutes for the routed
-  ECO and the GDS; the whole sign-off took 83 minutes (4,973 s to the last check, beside the hand-off views). A rebuild and
-  sign-off take about seven and a half hours, which is more than one
-  working session; r13's routing was started twice for that reason.
 - Mutants: 25 of 30 caught since the clock gates (bar 85%), a row whose
   reason is the tool's: the three survivors that hold a clock gate open
   are the kind that sign-off replaces once its equivalence analysis ends,
-  and at this size it does not end. The testbench's output hash
-  (`make mutant_hash`) shows that no run sees any of the six survivors
-  at a port (runs/r13_final/record.rst, section 2); that is no proof.
+  and at this size it does not end; tried again alone at run r14, with the
+  same result. The testbench's output hash (`make mutant_hash`) shows that
+  no run sees any of the six survivors at a port
+  (runs/r13_final/record.rst, section 2); that is no proof.
+- The threshold swaps of `flow/vt_swap.tcl` find cells by database name
+  and so skip every register (runs/r14_final/record.rst, section 5); the
+  `regswap` stage covers the registers of the last paths, and the
+  procedure itself is left as it is, since it is an input of the repair
+  and ECO stages.
+- The routed ECO's detailed routing stops once with DRT-1231 on the same
+  untouched net (`u_matcher.request[680]_reg/SE`) in both rounds; the
+  retry that removes that net's wires costs about 20 minutes a round.
 - The documents state two outcomes for an arrival and a grant of one full
   queue in one slot (listed in `signoff/pending`).
 - Clock routing rule: double spacing at the default width, since the
@@ -240,10 +253,19 @@ Open (see `signoff/pending`):
   router-driven routability passes, whether its repairs are kept or not,
   so the placer makes one timing-driven pass and placement timing is
   worse than r10's (runs/r11_final/record.rst, section 4).
-- CI passed in 27.6 minutes (1,655 s) at the last landed commit before
-  run r13's routing (aafe988), and took 31.6 minutes (1,896 s) from a
-  clean clone with an empty HOME at commit 7b78ac4, beside run r13's
-  placement; both are over the 20-minute aim.
+- Run time of the flow: from a clean `build/` run r13 took 17 minutes to
+  synthesis and the grid, one hour to place, 36 minutes for the clock
+  tree, one hour for global routing, 31 minutes for the repair stage,
+  1 hour 46 minutes for detailed routing and 69 minutes for the routed
+  ECO and the GDS; run r14's second ECO took 86 minutes and the register
+  swaps and the GDS 3 more; the whole sign-off took 73 minutes (4,358 s to
+  the last check, beside the hand-off views). A rebuild and sign-off take
+  about nine hours, which is more than one working session;
+  r13's routing was started twice for that reason, and r14 started from
+  r13's routed ECO database.
+- CI passed in 24.3 minutes (1,459 s) at the last landed commit (6453c51),
+  over the 20-minute aim; it took 31.6 minutes (1,896 s) from a clean
+  clone with an empty HOME at commit 7b78ac4, beside run r13's placement.
   Synthesis takes 17 of them (815 s in ABC's delay script) and placement
   8. CI synthesis with ABC's default script (commit 2048787) took CI to
   26.1 minutes (1,567 s) beside run r13's detailed routing, but its
@@ -269,6 +291,8 @@ make groute        # clock trees, then global routing: 5_1_global.odb
 make grepair       # design and hold repair and threshold swaps on global-route parasitics (capacitance x1.4): 5_2_groute.odb
 make route         # detailed routing and fill: 5_route.odb
 make eco           # slew and hold repair, threshold swaps and drive steps on extracted parasitics, incremental re-route, threshold swaps on a new extraction: 5_eco.odb
+make split         # buffers on the long nets of near-critical paths, incremental re-route, threshold swaps on a new extraction: 5_split.odb
+make regswap       # SLVT swaps of the registers on the paths within 10 ps, hold kept at FF: 5_regswap.odb
 make final         # 6_final.odb, .def, .v, .gds
 make mutant_hash   # output hashes of the mutant survivors against the unmutated design (MUTANTS_DIR)
 make handoff       # abstract LEF, netlist and scan chains, SPEF, Liberty at SS, TT and FF, SDC per mode, read against each other
