@@ -165,7 +165,8 @@ to output, hold arcs included.
   the chip plan must provide (integration notes, section 3).
 * Mutants, 25 of 30 against a bar of 85%, a row whose reason is the
   tool's (``signoff/pending``); it does not concern the views.
-* The release run on r13's database (``signoff run
-  signoff/inkberry_arb.toml --release``) gave SIGNOFF FAIL on ``slack``,
-  ``electrical``, ``ir`` and ``mutants``, 25 checks passing. Release 1.0
-  (tag ``v1.0``) is r13's views, not signed off.
+* The release run on r14's database (``signoff run
+  signoff/inkberry_arb.toml --release``) gave SIGNOFF FAIL on ``ir`` and
+  ``mutants``, the two open rows, 27 checks passing. Release 1.1 (tag
+  ``v1.1``) is these views, not signed off; release 1.0 (tag ``v1.0``)
+  was r13's.

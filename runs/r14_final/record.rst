@@ -202,6 +202,14 @@ and were not looked into. Coverage: 99.68% of lines (621 of 623) and
 lines 219 and 220. The drop is r13's to the tenth of a millivolt: the
 35 buffers add no current that shows at that precision.
 
+The deck's markers that sign-off does not judge (``drc/violations.txt``,
+77 of the die's 384 windows) by rule: V5.M6.AUX.2 30,325, V2.M3.AUX.2
+17,269, V6.M7.AUX.2 5,943, V4.M5.AUX.2 3,963, M1.S.2 3,623, LIG.S.4-5
+3,121, M4.S.5 1,746, M5.S.5 985, V1.S.4 476, LIG.LISD.S.7 288, M1.S.6
+155, V0.S.1 83, GATE.ACTIVE.S.4 60, M4.S.3 34, M4.S.4 26 and M1.S.4-5 2.
+r12's list by rule was not kept, so the rule that r12 did not show is
+still not identified.
+
 The project's checks, run by the same target after sign-off, all passed:
 ``XCHECK PASS``, ``SCAN PASS`` (8 chains), ``scripts/check_layout.py``
 (utilization 60.54%, SLVT 10.97% with 11,668 of 106,354 cells, grid
@@ -242,3 +250,25 @@ checks passing                  not compared    24              26
 ==============================  ==============  ==============  ==============
 
 r07 is the ungated RTL in the upright outline (runs/r06_full/record.rst).
+
+9 Release run
+=============
+
+``signoff run signoff/inkberry_arb.toml --release -j 12`` under its own
+output folder, on the same final database after the whole sign-off and
+its ``--record``:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 1144 s
+    PASS  slack        42 of 42 items passed, 1156 s
+    FAIL  mutants      1 of 2 items passed, 1395 s
+    FAIL  ir           0 of 2 items passed, 1493 s
+    PASS  routing      7 of 7 items passed, 5256 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL inkberry_arb (not signed off): 27 passed; failed: mutants, ir; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars turn the two open rows (``ir``, ``mutants``) into fails;
+every other check passes, and ``record`` finds the 17 figures of
+``runs/signoff.csv`` equal to the run's. The run took 88 minutes.
+Release 1.1 is the commit that records this run.
