@@ -167,6 +167,6 @@ to output, hold arcs included.
   tool's (``signoff/pending``); it does not concern the views.
 * The release run on r14's database (``signoff run
   signoff/inkberry_arb.toml --release``) gave SIGNOFF FAIL on ``ir`` and
-  ``mutants``, the two open rows, 27 checks passing. Release 1.1 (tag
-  ``v1.1``) is these views, not signed off; release 1.0 (tag ``v1.0``)
+  ``mutants``, the two open rows, 27 checks passing. Release 1.1 (commit
+  e5b0783, tag ``v1.1``) is these views, not signed off; release 1.0 (tag ``v1.0``)
   was r13's.

@@ -22,7 +22,8 @@ is that routed layout. The verdict is SIGNOFF OPEN: every check that
 failed is on its row in `signoff/pending`, `ir` (static drop, the
 design's miss, after three measured attempts) and `mutants` (a row whose
 reason is the tool's); all other checks pass, setup and slew among them.
-SIGNOFF OPEN is not signed off. Release 1.1 (tag `v1.1`) records run
+SIGNOFF OPEN is not signed off. Release 1.1 is commit e5b0783 (tag
+`v1.1`), which records run
 r14's release run, SIGNOFF FAIL on `ir` and `mutants` alone (the release
 bars fail open rows), 27 checks passing: not signed off. Release 1.0
 (commit c02175c, tag `v1.0`) recorded run r13's release run.
@@ -230,7 +231,7 @@ Open (see `signoff/pending`):
   3%. It needs feed rows inside the outline at most 38.9 um apart, which
   the seven-metal stack cannot give; the integration notes state it as a
   requirement on the chip plan.
-- Release 1.1 (tag `v1.1`) records r14's release run and is not signed off: the release bars fail the two open rows, `ir` and `mutants`. Release 1.0 (commit c02175c, tag `v1.0`) recorded r13's, which failed on `slack`, `electrical`, `ir` and `mutants`.
+- Release 1.1 is commit e5b0783 (tag `v1.1`), which records r14's release run, and it is not signed off: the release bars fail the two open rows, `ir` and `mutants`. Release 1.0 (commit c02175c, tag `v1.0`) recorded r13's, which failed on `slack`, `electrical`, `ir` and `mutants`.
 - Mutants: 25 of 30 caught since the clock gates (bar 85%), a row whose
   reason is the tool's: the three survivors that hold a clock gate open
   are the kind that sign-off replaces once its equivalence analysis ends,
