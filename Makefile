@@ -33,7 +33,7 @@ SHELL       := /bin/bash
 # build/ may be a link into a cache that is not there yet.
 $(shell [ -L build ] && mkdir -p "$$(readlink -f build)")
 
-.PHONY: all platform synth floorplan pdn place cts groute grepair route eco split regswap final handoff signoff project_checks mutant_hash early bench check_floorplan ir_place \
+.PHONY: all platform synth floorplan pdn place cts groute grepair route eco split regswap final handoff signoff project_checks early bench check_floorplan ir_place \
         ci ci_signoff ci_flow model clean FORCE
 all: final
 
@@ -265,14 +265,6 @@ project_checks: $(RESULTS_DIR)/6_final.gds
 	ODB=$(RESULTS_DIR)/6_final.odb SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef openroad -exit -no_splash \
 	    scripts/clock_report.tcl 2>&1 | tee $(LOG_DIR)/clock_report.log || status=1; \
 	exit $$status
-
-# Output hashes of the surviving mutants against the unmutated design's.
-# MUTANTS_DIR may name the mutants folder of a run made with another --out.
-MUTANTS_DIR ?= $(SIGNOFF_DIR)/mutants
-MUTANT_JOBS ?= 4
-
-mutant_hash:
-	$(PYTHON_EXE) scripts/mutant_hash.py $(MUTANTS_DIR) --jobs $(MUTANT_JOBS)
 
 # ----------------------------------------------------------------------
 # Checks

@@ -177,13 +177,28 @@ C5     with no slot running during reset, gated    moderate  every enable takes 
                                                                                                          gates in
 =====  ==========================================  ========  ==========================================  ===========================================
 
-6 Open
+6 Sign-off findings
+===================
+
+Sign-off's mutation check found one gap in the testbench. The table gives
+it with its fix and the run that shows the fix.
+
+=====  ==========================================  ========  ==========================================  ===========================================
+ID     Failing case                                Severity  Fix                                         Test or run
+=====  ==========================================  ========  ==========================================  ===========================================
+T1     an SRAM clock gate held open (its reset     moderate  the macro models count every port clock     sign-off ``mutants`` alone (run r15's
+       term stuck at 1 or inverted, or its test              edge with the port's enable low             record, section 2): survivors 11, 12 and
+       enable stuck at 1) clocks the macro in                (``clock_check_pkg``), and the testbench    13 of the draw caught by run
+       idle cycles, which section 2.1 of the                 fails on any such edge outside the core     ``ring_reset``, 28 of 30 caught; every
+       specification rules out, but it changes              reset window, read a quarter period after   bench run and the gate-level runs pass
+       no value at any port, so no bench run saw             each core edge
+       it and three mutants survived
+=====  ==========================================  ========  ==========================================  ===========================================
+
+7 Open
 ======
 
-The sign-off ``ir`` check of R3, S1 and C1, the ``clocks`` check of R11
-and the gate-level runs of R10 are judged on the routed design. For the
-gated RTL no routed design exists yet (run r10 stopped in global
-routing), so the clock-gating checks at SS of C3, the placed and routed
-timing of G3, the slew of G4 and the latency and slack of G5 have only
-their clock-tree stage figures (run r10's record). The bench runs of C3,
-C4 and C5 and the four-state reset simulation passed on the gated RTL.
+All findings above are now judged on routed designs (runs r14 and r15).
+Only the sign-off ``ir`` check of R3, S1 and C1 fails. With supply at the
+strap ends alone the static drop is about three times its limit, so the
+integration notes state the feed spacing that the chip plan must give.

@@ -26,11 +26,11 @@ gds = [
 
 [[macro]]
 name  = "fakeregfile_128x64"
-model = ["tb/macros/fakeregfile_128x64.sv"]
+model = ["tb/macros/clock_check_pkg.sv", "tb/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name  = "fakeram_256x64"
-model = ["tb/macros/fakeram_256x64.sv"]
+model = ["tb/macros/clock_check_pkg.sv", "tb/macros/fakeram_256x64.sv"]
 
 [[mode]]
 name = "func"

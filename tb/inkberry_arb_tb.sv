@@ -147,6 +147,10 @@ module inkberry_arb_tb;
   int          last_sync_cyc;
   int          core_fall_cyc;
   int          core_rise_cyc;
+  bit          core_released;
+  int unsigned idle_last;
+  int          n_idle_edges;
+  int          n_idle_bad;
   realtime     core_edge_t;
   realtime     ring_edge_t;
   bit          nd_run;
@@ -361,6 +365,8 @@ module inkberry_arb_tb;
       return;
     $display("checked: %0d grants, %0d model slots, %0d XOFF messages, %0d global levels, %0d ring accesses",
              n_grants, n_lines, n_xoff, n_glob, n_frames);
+    $display("checked: %0d idle SRAM port clock edges after the first reset, %0d of them outside reset",
+             n_idle_edges, n_idle_bad);
     if (max_gap > 0)
       $display("FIGURE slot_cycles %0d", max_gap);
     if (gbps_valid)
@@ -1346,11 +1352,38 @@ module inkberry_arb_tb;
     end
   endtask
 
+  // SRAM port clocks. The macro models count every port clock edge with the
+  // port's enable low (clock_check_pkg). Specification section 2.1 lets a
+  // gated port clock run without an access only while the core domain is in
+  // reset: every gate enable is ORed with the synchronized reset, which
+  // falls two edges after core_rst_n and rises four edges after it, so the
+  // gate passes idle edges from the third edge after the fall to the fourth
+  // after the rise, the window that core_held gives. Read a quarter period
+  // after edge ccyc, when every model has counted that edge.
+  function automatic void check_macro_clocks();
+    int unsigned count;
+    int unsigned delta;
+    count     = clock_check_pkg::idle_edges;
+    delta     = count - idle_last;
+    idle_last = count;
+    if (core_rst_n === 1'b1 && core_rise_cyc > core_fall_cyc && ccyc >= core_rise_cyc + RESET_RELEASE_EDGE)
+      core_released = 1'b1;
+    if (!core_released || delta == 0)
+      return;
+    n_idle_edges += int'(delta);
+    if (!core_held(ccyc)) begin
+      n_idle_bad += int'(delta);
+      fail($sformatf("%0d SRAM port clock edges with no access at core edge %0d, outside reset",
+                     delta, ccyc));
+    end
+  endfunction
+
   task automatic core_loop();
     forever begin
       @(posedge core_clk);
       ccyc++;
       #(period_ns * 0.25);
+      check_macro_clocks();
       core_drive();
       #(period_ns * 0.625);
       core_sample();
@@ -3032,6 +3065,9 @@ module inkberry_arb_tb;
   task automatic init_all();
     errors      = 0;
     finished    = 1'b0;
+    core_released = 1'b0;
+    n_idle_edges  = 0;
+    n_idle_bad    = 0;
     n_grants    = 0;
     n_lines     = 0;
     n_xoff      = 0;

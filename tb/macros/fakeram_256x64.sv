@@ -10,6 +10,8 @@ module fakeram_256x64 (
   output logic [63:0] rd_out
 );
 
+  import clock_check_pkg::*;
+
   logic [63:0] memory [256];
 
   // Write replaces the word
@@ -21,5 +23,10 @@ module fakeram_256x64 (
   always_ff @(posedge clk)
     if (ce_in && !we_in)
       rd_out <= memory[addr_in];
+
+  // A clock edge with the port idle (clock_check_pkg)
+  always @(posedge clk)
+    if (ce_in !== 1'b1)
+      count_idle_edge();
 
 endmodule

@@ -13,6 +13,8 @@ module fakeregfile_128x64 (
   input  logic [63:0] wmask_in
 );
 
+  import clock_check_pkg::*;
+
   logic [63:0] memory [128];
 
   // A read of the word written at the same edge returns the old word,
@@ -28,5 +30,14 @@ module fakeregfile_128x64 (
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
     end
   end
+
+  // Clock edges with the port idle (clock_check_pkg)
+  always @(posedge rclk)
+    if (ren_in !== 1'b1)
+      count_idle_edge();
+
+  always @(posedge wclk)
+    if (wen_in !== 1'b1)
+      count_idle_edge();
 
 endmodule
