@@ -68,7 +68,155 @@ cells are the core cells without fill and area is sign-off's cell area
 without the macros. Its whole sign-off gave SIGNOFF OPEN, with only
 ``ir`` and ``mutants`` open.
 
-2 Records
+2 Closure of the gated design, runs r10 to r14
+==============================================
+
+Run r07 (RTL 68d1f30) was the last signed run before the clock gates. Its
+sign-off was SIGNOFF OPEN on ``ir`` and on ``electrical`` (slew of the tie
+nets), with setup +10.5 ps at SS and hold +0.5 ps at FF
+(``r06_full/record.rst``, section 5). The runs after it close the gated
+design. Run r12, the first routed run of the gated RTL, failed sign-off on
+setup and slew, run r13 on setup and on slew at FF, and run r14 gave SIGNOFF
+OPEN. Each run's stages, causes and fixes stand in its record, and this
+section keeps only what the records leave out.
+
+2.1 Design and flow
+-------------------
+
+The RTL was frozen again at commit 547154c, which adds the closure plan's
+29 clock gates on the SRAM clocks and on the calendar's entry and staging
+registers. The outline is turned to 232.200 x 156.060 um (36,237.1 um2,
+the goal on ``die_area_um2`` in the locked limits). The grid has paired
+0.416 um M7 straps, 0.416 um M6 straps and 0.216 um M5 straps. The M5
+straps were 0.504 um until run r10, whose global routing they congested
+(``r10_final/record.rst``, section 3). The three measures against the
+static drop were judged alone and together by the flow's grid analysis at
+placement in run r08. With all three the drop is still about three times
+the limit, also with every macro at exactly 3 mW or 5 mW, so the miss is
+the design's. Feed rows inside the outline at most 38.9 um apart would
+meet the limit, and the integration notes give them as a requirement on
+the chip plan (``r08_grid/record.rst``, sections 2 and 3).
+
+Since r07 the flow gives one tie cell to each constant pin, places the
+SRAM clock gates at their macros and feeds them like the SRAM buffers, and
+repairs hold to a 15 ps margin. It analyses the grid at placement
+(``make ir_place``), drives placement by the global router's congestion
+(from run r11), and ends with two routed ECO rounds, each with its
+re-route, and a register-swap stage (from run r14).
+
+2.2 Notes on the runs
+---------------------
+
+Run r11's detailed routing, still running when its record was written, was
+stopped unfinished. With setup 348 ps short on the global routes it was
+not expected to meet timing.
+
+On run r12's database the DRC deck left 67,838 markers in 15 rules that
+sign-off does not judge. On r14's it left 68,099 in 16 rules
+(``r14_final/record.rst``, section 6), and the added rule was not
+identified.
+
+On run r13's extracted layout setup at SS was -75.8 ps, against -74.2 ps
+on the global routes with the wire capacitance scaled by 1.4, so the
+scaled capacitance predicted the routed timing within 2 ps. After the
+routed ECO 11.0% of the cells were SLVT.
+
+The 28 loads of ``net17860``, the wide net behind r13's slew pins at FF
+that run r14's ``split`` stage buffered, spread over about 40 by 30 um.
+Sign-off's internal (42.7 mW), switching (10.7 mW) and leakage (2.1 mW)
+figures of r14 add up to the Liberty power of the cells and macros,
+55.5 mW. With the 58.0 mW that sign-off adds for the 14 macros (6 x 3 mW
+and 8 x 5 mW) they make up the 113.5 mW total, a difference that the
+record left unexplained.
+
+2.3 Sign-off and release runs
+-----------------------------
+
+The whole sign-off and the release run of each routed run of the gated
+design are given below. The release run is ``signoff run
+signoff/inkberry_arb.toml --release`` on the same final database, whose
+bars fail an open row.
+
+=====  ==============================  ==============================  ========================
+Run    Whole sign-off                  Release run                     Release
+=====  ==============================  ==============================  ========================
+r12    FAIL (slack, electrical),       FAIL (slack, electrical, ir,    not cut
+       24 checks passing               mutants), 25 checks passing
+r13    FAIL (slack, electrical),       FAIL (slack, electrical, ir,    1.0, commit c02175c,
+       24 checks passing               mutants), 25 checks passing     tag ``v1.0``
+r14    OPEN (ir, mutants),             FAIL (ir, mutants),             1.1, commit e5b0783,
+       26 checks passing               27 checks passing               tag ``v1.1``
+=====  ==============================  ==============================  ========================
+
+The ``ir`` and ``mutants`` rows were open in all three whole sign-offs,
+and no release is signed off.
+
+2.4 Project checks
+------------------
+
+The design is one flat level, so sign-off's own timing is its flat
+timing. The project's checks (``scripts/``) cover what sign-off does not
+measure: scan shift through every chain, four-state reset, utilization,
+SLVT share, grid track share, the absence of M8 and M9, and clock skew and
+insertion delay. ``scripts/selftest.sh`` shows each of them failing on a
+bad input.
+
+``scripts/clock_report.tcl`` first left out the scan ports' first and last
+chain registers, and counted 2,435 ``core_clk`` port registers on r07's
+database where sign-off counted 2,448 (``r06_full/record.rst``,
+section 5). With them counted (commit d00eb6f) it gave 2,448 on r07's
+database, and on r14's it counts 2,447, the same number as sign-off's
+``clocks`` check.
+
+2.5 Run time
+------------
+
+The time of each stage from a clean ``build/`` is given below, for run r13
+up to its routed ECO and for the stages and sign-off of run r14.
+
+====================================  ==========================================
+Stage                                 Time
+====================================  ==========================================
+synthesis and grid (r13)              17 minutes
+placement (r13)                       1 hour
+clock trees (r13)                     36 minutes
+global routing (r13)                  1 hour
+repair on global routes (r13)         31 minutes
+detailed routing (r13)                1 hour 46 minutes
+routed ECO and GDS (r13)              69 minutes
+second routed ECO (r14)               86 minutes
+register swaps and GDS (r14)          3 minutes
+whole sign-off (r14)                  73 minutes (4,358 s to the last check),
+                                      beside the hand-off views
+====================================  ==========================================
+
+A rebuild and sign-off therefore take about nine hours, which is more than
+one working session. For that reason r13's detailed routing was started
+twice (``r13_final/record.rst``, section 7), and r14 started from r13's
+routed ECO database.
+
+2.6 CI time
+-----------
+
+CI aims at 20 minutes. Its measured times are given below.
+
+==========  ================================================  ==================
+Commit      Conditions                                        Time
+==========  ================================================  ==================
+7b78ac4     clean clone with an empty HOME, beside run        31.6 min (1,896 s)
+            r13's placement
+2048787     synthesis with ABC's default script, beside run   26.1 min (1,567 s)
+            r13's detailed routing
+6453c51     the last landed commit when measured              24.3 min (1,459 s)
+==========  ================================================  ==================
+
+At 7b78ac4 synthesis took 17 minutes of the run, 815 s of them in ABC's
+delay script, and placement 8. The netlist of ABC's default script fills
+53.69% of the core at the floorplan, so CI's floorplan check (55% within
+0.5) failed on it, and the change was reverted. CI passes with mutants
+open.
+
+3 Records
 =========
 
 * ``r01_synthesis.rst``: first synthesis and the corrected planned size.
