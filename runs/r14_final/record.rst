@@ -195,9 +195,11 @@ The 6 slew pins of r13 at FF, all loads of ``net17860``, now see at most
 reads the ``core_clk`` port registers within 22.7 ps of their mean at SS
 (21.2 ps at FF; limit 58.8 ps) over 2,447 port registers. Power at TT on
 the ``workload`` run is 113.5 mW: macros 78.3, sequential 14.1, clock
-12.8 and combinational 8.3 mW; sign-off also lists internal (42.7),
-switching (10.7) and leakage (2.1 mW) figures, which add up to 55.5 mW
-and were not looked into. Coverage: 99.68% of lines (621 of 623) and
+12.8 and combinational 8.3 mW. Sign-off's internal (42.7), switching
+(10.7) and leakage (2.1 mW) figures are the Liberty groups, 55.5 mW
+together, and the total adds the 58.0 mW that ``power.macro_mw`` of the
+locked limits gives the 14 macros (6 x 3 mW and 8 x 5 mW); run r15's
+record, section 6, shows the sum in sign-off's report. Coverage: 99.68% of lines (621 of 623) and
 99.58% of branches (235 of 236); not covered are ``rtl/ring_node.sv``
 lines 219 and 220. The drop is r13's to the tenth of a millivolt: the
 35 buffers add no current that shows at that precision.
