@@ -152,15 +152,16 @@ open and is listed in ``signoff/pending``.
 3.2 Sign-off figure
 -------------------
 
-Sign-off's drop of run r14's routed design of the gated RTL, fed only at
+Sign-off's drop of run r15's routed design of the gated RTL, fed only at
 the strap ends, is 70.3 mV (10.04%) on VDD at the bank 5 queue macro and
-75.4 mV (10.77%) on VSS at the bank 2 queue macro (runs r13 and r12: the
-same and 70.2 and 75.3 mV, at the same macros), about 10% above the flow's placement
-estimate of r11 (63.6 and 68.9 mV). With the same ratio the 38.9 um
-feed spacing would leave about 15.6 mV on VDD and 14.9 mV on VSS, within
-the 21 mV limit; that is an estimate, not a sign-off figure. The earlier
-sign-off figures, of run r07 (upright outline, single M7 straps, no clock
-gates), were 224 mV (32.0%) on VDD and 233 mV (33.3%) on VSS.
+75.4 mV (10.77%) on VSS at the bank 2 queue macro (runs r14 and r13 the
+same, r12 70.2 and 75.3 mV, at the same macros), about 10% above the
+flow's placement estimate of r11 (63.6 and 68.9 mV). With the same
+ratio the 38.9 um feed spacing would leave about 15.6 mV on VDD and
+14.9 mV on VSS, within the 21 mV limit; that is an estimate, not a
+sign-off figure. The earlier sign-off figures, of run r07 (upright
+outline, single M7 straps, no clock gates), were 224 mV (32.0%) on VDD
+and 233 mV (33.3%) on VSS.
 
 4 Clocks
 ========
@@ -182,17 +183,17 @@ Sign-off holds the clock arrival at every port register within 5% of the
 period of the port registers' mean arrival, which is 58.8 ps for
 ``core_clk`` and 500 ps for ``ring_clk``. No signed-off design of the
 gated RTL exists yet. On estimated parasitics after the clock-tree stage
-of run r10, the ``core_clk`` registers arrive at about 362 ps at SS; in
-the SS timing view of run r14's routed design (SIGNOFF OPEN on the static
-drop and the mutants row, not signed off) the
-largest clock insertion to a ``core_clk`` input port register is
-295.3 ps and the smallest to an output port register 238.4 ps; for
-``ring_clk`` they are 88.2 ps and 80.2 ps (``scripts/check_views.py``).
-Run r14's routed design, on sign-off's SS parasitics
-(``scripts/clock_report.tcl``): ``core_clk`` mean insertion 314.4 ps at
-SS and 191.2 ps at FF, skew 41.9 ps and 39.4 ps, port registers within
-19.4 ps and 18.3 ps of their mean; ``ring_clk`` 102.3 ps and 63.0 ps,
-port registers within 1.8 ps.
+of run r10, the ``core_clk`` registers arrive at about 362 ps at SS. In
+the SS timing view of run r15's routed design (SIGNOFF OPEN on the static
+drop alone, not signed off) the largest clock insertion to a
+``core_clk`` input port register is 294.5 ps and the smallest to an
+output port register 237.2 ps, and for ``ring_clk`` they are 88.7 ps and
+80.8 ps (``scripts/check_views.py``). On sign-off's SS parasitics
+(``scripts/clock_report.tcl``), r15 gives ``core_clk`` a mean insertion
+of 313.4 ps at SS and 190.7 ps at FF, with skew of 42.4 ps and 39.9 ps
+and port registers within 18.8 ps and 17.5 ps of their mean. For
+``ring_clk`` the mean is 103.1 ps and 63.5 ps, with port registers
+within 1.8 ps.
 
 The previous routed run, r07, gave the figures below, with the spread
 given as the largest distance of a port register from the mean

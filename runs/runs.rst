@@ -27,6 +27,7 @@ r11    RTL 547154c, flow ed2a23a    global rt.  -348.1     -29,644.2      +1.9  
 r12    RTL 547154c, flow 31e05a9    sign-off    -87.7      -482.8         +6.5         0          0          104,924    20,437
 r13    RTL 547154c, flow a573c13    sign-off    -28.5      -249.0         +8.9         0          0          106,319    14,270
 r14    r13 + ECO, flow 510d38b      sign-off    +11.7      0.0            +8.9         0          0          106,354    14,278
+r15    RTL 547154c, flow 510d38b    sign-off    +14.0      0.0            +10.3        0          0          106,336    14,280
 =====  ===========================  ==========  =========  =============  ===========  =========  =========  =========  ============
 
 Cells are the synthesized netlist's for r01 and the placed design's,
@@ -67,6 +68,9 @@ extraction, +11.7 ps after the register swaps) and hold are sign-off's,
 cells are the core cells without fill and area is sign-off's cell area
 without the macros. Its whole sign-off gave SIGNOFF OPEN, with only
 ``ir`` and ``mutants`` open.
+Run r15 is a clean rebuild of the same RTL by one ``make final`` from a
+fresh clone, with the flow of r14, and its figures are measured as r14's.
+Its whole sign-off gave SIGNOFF OPEN with only ``ir`` open.
 
 2 Closure of the gated design, runs r10 to r14
 ==============================================
@@ -126,8 +130,8 @@ that run r14's ``split`` stage buffered, spread over about 40 by 30 um.
 Sign-off's internal (42.7 mW), switching (10.7 mW) and leakage (2.1 mW)
 figures of r14 add up to the Liberty power of the cells and macros,
 55.5 mW. With the 58.0 mW that sign-off adds for the 14 macros (6 x 3 mW
-and 8 x 5 mW) they make up the 113.5 mW total, a difference that the
-record left unexplained.
+and 8 x 5 mW) they make up the 113.5 mW total, as sign-off's report of
+run r15 shows (``r15_rebuild/record.rst``, section 7).
 
 2.3 Sign-off and release runs
 -----------------------------
@@ -146,10 +150,12 @@ r13    FAIL (slack, electrical),       FAIL (slack, electrical, ir,    1.0, comm
        24 checks passing               mutants), 25 checks passing     tag ``v1.0``
 r14    OPEN (ir, mutants),             FAIL (ir, mutants),             1.1, commit e5b0783,
        26 checks passing               27 checks passing               tag ``v1.1``
+r15    OPEN (ir),                      FAIL (ir),                      1.2, tag ``v1.2``
+       26 checks passing               27 checks passing
 =====  ==============================  ==============================  ========================
 
-The ``ir`` and ``mutants`` rows were open in all three whole sign-offs,
-and no release is signed off.
+The ``ir`` row was open in all four whole sign-offs and the ``mutants``
+row in the first three, and no release is signed off.
 
 2.4 Project checks
 ------------------
@@ -188,10 +194,15 @@ second routed ECO (r14)               86 minutes
 register swaps and GDS (r14)          3 minutes
 whole sign-off (r14)                  73 minutes (4,358 s to the last check),
                                       beside the hand-off views
+whole ``make final`` (r15)            3 hours 37 minutes, from an empty ``build/``
+whole sign-off (r15)                  57 minutes (3,099 s to the last check),
+                                      beside the hand-off views
 ====================================  ==========================================
 
-A rebuild and sign-off therefore take about nine hours, which is more than
-one working session. For that reason r13's detailed routing was started
+Run r13's times were taken beside other runs. Run r15, with the machine's
+15 cores to itself for the rebuild, needed 4 hours 34 minutes for the
+rebuild and its sign-off, which fits in one working session
+(``r15_rebuild/record.rst``, section 3). For that reason r13's detailed routing was started
 twice (``r13_final/record.rst``, section 7), and r14 started from r13's
 routed ECO database.
 
@@ -208,13 +219,14 @@ Commit      Conditions                                        Time
 2048787     synthesis with ABC's default script, beside run   26.1 min (1,567 s)
             r13's detailed routing
 6453c51     the last landed commit when measured              24.3 min (1,459 s)
+9107ed9     the last landed commit when measured              29.1 min (1,748 s)
 ==========  ================================================  ==================
 
 At 7b78ac4 synthesis took 17 minutes of the run, 815 s of them in ABC's
 delay script, and placement 8. The netlist of ABC's default script fills
 53.69% of the core at the floorplan, so CI's floorplan check (55% within
-0.5) failed on it, and the change was reverted. CI passes with mutants
-open.
+0.5) failed on it, and the change was reverted. Up to 9107ed9 CI passed with
+mutants open; from commit ed4978b its ``mutants`` check passes.
 
 3 Records
 =========
@@ -262,3 +274,9 @@ open.
   paths to SLVT, which the swaps by name had never reached; the whole
   sign-off gives SIGNOFF OPEN with only ``ir`` and ``mutants`` open
   (setup +11.7 ps, hold +8.9 ps, no slew miss).
+* ``r15_rebuild/record.rst``: the released design rebuilt by one ``make
+  final`` from a fresh clone; the SRAM clock check that catches the
+  clock-gate mutants; the stage-by-stage comparison with r13 and r14 and
+  where the runs part; the cause of DRT-1231; the whole sign-off (SIGNOFF
+  OPEN, only ``ir`` open, setup +14.0 ps, hold +10.3 ps), the power split,
+  the hand-off views and the release run of release 1.2.

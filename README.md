@@ -7,52 +7,63 @@ the slot by five iterations of round-robin matching. It returns grants with sequ
 numbers, egress notices and XOFF messages, is configured over a 32-bit register ring
 on its own clock, and is built for ASAP7 at 850 MHz with routing on M1 to M7 only.
 
-<img src="runs/r14_final/final.png" width="260" alt="routed layout of run r14">
+<img src="runs/r15_rebuild/final.png" width="260" alt="routed layout of run r15">
 
 ## Targets and results
 
-The figures below come from run r14 (runs/r14_final/record.rst), which took r13's
-routed database of the RTL of commit 547154c (flow of commit a573c13) through a
-second routed ECO and register swaps by the flow of commit 510d38b and was judged by
-one whole `make signoff` at that commit (figures in runs/signoff.csv).
+The figures below come from run r15 (runs/r15_rebuild/record.rst): a clean rebuild
+of the RTL of commit 547154c by one `make final` from a fresh clone, flow of commit
+510d38b, judged by one whole `make signoff` at commit ab0d8eb (figures in
+runs/signoff.csv).
 
 | Target | Specification | Measured | Run and source |
 |---|---|---|---|
-| Throughput, cycles between matchings | 10 | 10 | r14, sign-off `bench` (`workload` run) |
-| Throughput, lowest port | 217.6 Gb/s | 217.69 Gb/s | r14, sign-off `bench` (`workload` run) |
-| Setup at SS, 0.63 V, 100 C, 1.176 ns | slack >= 0 | +11.7 ps (r13: -28.5 ps) | r14, sign-off `slack` |
-| Hold at every corner | slack >= 0 | +8.9 ps at FF, the worst corner | r14, sign-off `slack` |
-| Slew | <= 0.32 ns | no pin over, worst 0.2905 ns at SS (r13: 6 pins over at FF) | r14, sign-off `electrical` |
-| Capacitance | Liberty limits | no pin over | r14, sign-off `electrical` |
-| Clock skew at port registers | within 5% of the period of their mean (58.8 ps) | 22.7 ps at SS (19.4 ps by the project's report) | r14, sign-off `clocks`, `scripts/clock_report.tcl` |
-| Clock insertion delay and skew | reported | `core_clk` 314.4 ps at SS with 41.9 ps of skew, `ring_clk` 102.3 ps with 4.2 ps | r14, `scripts/clock_report.tcl` |
-| Utilization | 55% at floorplan | 54.69% at floorplan (r10, the same netlist and outline), 60.54% routed | r10 floorplan stage, r14 `scripts/check_layout.py` |
-| SLVT share of cells | <= 28% | 10.97% (11,668 of 106,354 cells) | r14, `scripts/check_layout.py` |
-| Grid track share M6 / M7 | <= 15% / 25% | 11.25% / 21.79% of tracks | r14, `scripts/check_layout.py` |
-| Static IR drop per rail | <= 3% | **10.04% on VDD**, **10.77% on VSS** (r07: 32.0% and 33.3%) | r14, sign-off `ir` |
-| Shapes on M8, M9 and their vias | none | none in the database or the GDS | r14, `scripts/check_layout.py`, `scripts/check_gds.py` |
-| DRC, LVS, antenna, routing | clean | DRC and routing pass with 0 router markers, LVS passes by tracing (the kit has no LVS deck), antenna not applicable (no antenna rules) | r14, sign-off `drc`, `lvs`, `antenna`, `routing` |
-| Power at TT, `workload` run | reported | 113.5 mW: Liberty groups 55.5 mW (internal 42.7, switching 10.7, leakage 2.1) plus 58.0 mW that sign-off adds for the 14 macros (6 x 3 mW and 8 x 5 mW). By group, macros 78.3, sequential 14.1, clock 12.8, combinational 8.3 mW | r14, sign-off `power` |
-| Coverage, lines and branches | 90% | 99.68% of lines, 99.58% of branches | r14, sign-off `coverage` |
-| Die outline | 1.5:1, goal 36,275 um2 | 232.200 x 156.060 um (36,237.1 um2) | r14, sign-off `goals` |
+| Throughput, cycles between matchings | 10 | 10 | r15, sign-off `bench` (`workload` run) |
+| Throughput, lowest port | 217.6 Gb/s | 217.69 Gb/s | r15, sign-off `bench` (`workload` run) |
+| Setup at SS, 0.63 V, 100 C, 1.176 ns | slack >= 0 | +14.0 ps (r14: +11.7 ps), +174.8 ps in shift mode | r15, sign-off `slack` |
+| Hold at every corner | slack >= 0 | +10.3 ps at FF, the worst corner | r15, sign-off `slack` |
+| Slew | <= 0.32 ns | no pin over, worst 0.3088 ns at SS | r15, sign-off `electrical` |
+| Capacitance | Liberty limits | no pin over (worst 19.26 of 23.04 fF) | r15, sign-off `electrical` |
+| Clock skew at port registers | within 5% of the period of their mean (58.8 ps) | 22.1 ps at SS (18.8 ps by the project's report) | r15, sign-off `clocks`, `scripts/clock_report.tcl` |
+| Clock insertion delay and skew | reported | `core_clk` 313.4 ps at SS with 42.4 ps of skew, `ring_clk` 103.1 ps with 4.1 ps | r15, `scripts/clock_report.tcl` |
+| Utilization | 55% at floorplan | 54.69% at floorplan, 60.54% routed | r15, floorplan report and `scripts/check_layout.py` |
+| SLVT share of cells | <= 28% | 10.24% (10,884 of 106,336 cells) | r15, `scripts/check_layout.py` |
+| Grid track share M6 / M7 | <= 15% / 25% | 11.25% / 21.79% of tracks | r15, `scripts/check_layout.py` |
+| Static IR drop per rail | <= 3% | **10.04% on VDD**, **10.77% on VSS** (r07: 32.0% and 33.3%) | r15, sign-off `ir` |
+| Shapes on M8, M9 and their vias | none | none in the database or the GDS | r15, `scripts/check_layout.py`, `scripts/check_gds.py` |
+| DRC, LVS, antenna, routing | clean | DRC and routing pass with 0 router markers, LVS passes by tracing (the kit has no LVS deck), antenna not applicable (no antenna rules) | r15, sign-off `drc`, `lvs`, `antenna`, `routing` |
+| Power at TT, `workload` run | reported | 113.53 mW: Liberty groups 55.53 mW (internal 42.73, switching 10.71, leakage 2.09) plus 58.00 mW that sign-off adds for the 14 macros (6 x 3 mW and 8 x 5 mW) | r15, sign-off `power` (record, section 7) |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | r15, sign-off `mutants` |
+| Coverage, lines and branches | 90% | 99.68% of lines, 99.58% of branches | r15, sign-off `coverage` |
+| Die outline | 1.5:1, goal 36,275 um2 | 232.200 x 156.060 um (36,237.1 um2) | r15, sign-off `goals` |
+
+A rebuild does not repeat every figure. Run r15 matches runs r13 and r14 exactly
+through the clock tree, and its global routing repeated itself byte for byte, but
+r13's global routing differed, and after detailed routing r15 and an earlier clean
+rebuild part by about 4 ps of setup at the first routed ECO. The closure stages,
+which choose their nets and cells from the timing, absorbed it: sign-off setup is
++11.7 ps in r14 and +14.0 ps in r15 (runs/r15_rebuild/record.rst, sections 3 and 4).
 
 ## Status
 
-The design is not signed off. Run r14's whole sign-off gave SIGNOFF OPEN, with 26
-checks passing and only the `ir` and `mutants` rows of `signoff/pending` open.
-Release 1.1 is commit e5b0783 (tag `v1.1`), which records r14's release run, SIGNOFF
-FAIL on those two rows alone (the release bars fail open rows) with 27 checks
-passing. Release 1.0 (commit c02175c, tag `v1.0`) was r13's.
+The design is not signed off. Run r15's whole sign-off gave SIGNOFF OPEN with 26
+checks passing and only `ir` open, on its row in `signoff/pending`. Release 1.2 is
+run r15 (tag `v1.2`), whose release run gave SIGNOFF FAIL on `ir` alone, with 27
+checks passing. Release 1.1 (commit e5b0783, tag `v1.1`) was r14's and release
+1.0 (commit c02175c, tag `v1.0`) r13's.
 
 Open (the drop, three mutant survivors and the full-queue case stand in `signoff/pending`):
 - Static IR drop of 10.04% on VDD and 10.77% on VSS against 3%, after three measured
   attempts. Feed rows inside the outline at most 38.9 um apart are needed, which the
   integration notes (section 3) ask of the chip plan.
+- Mutant survivors 1, 7 and 94 show at no port; the bars allow for them.
 - `flow/vt_swap.tcl` finds cells by database name and so skips every register. The
   `regswap` stage covers the last paths (run r14's record, section 5).
-- The routed ECO's detailed routing stops once with DRT-1231 on one untouched net in
-  both rounds, and the retry costs about 20 minutes a round (run r14's record,
-  section 4).
+- The routed ECO's detailed routing stops with DRT-1231 on scan-enable pins of
+  untouched nets (r15: two pins in the first round), and a retry routes those nets
+  again. The likely cause is the pin's single access point boxed in by fixed wires;
+  `-min_access_points 2` waits for the next re-implementation (run r15's record,
+  section 5).
 - Two outcomes are documented for an arrival and a grant of one full queue in a slot.
 - Clock nets get double spacing at the default width, as the double width (0.048 um
   on M5) is not in M5's width table (run r05's record, section 2).
@@ -61,23 +72,24 @@ Open (the drop, three mutant survivors and the full-queue case stand in `signoff
   makes it fail rather than pass.
 - The placer's second timing-driven pass crashes (signal 8), so placement makes one
   and its timing is worse than r10's (run r11's record, sections 1 and 4).
-- A rebuild and sign-off take about nine hours (runs/runs.rst, section 2.5).
-- CI passed in 24.3 minutes (1,459 s) at commit 6453c51, over the 20-minute aim,
-  with mutants open (runs/runs.rst, section 2.6).
+- The worst slew, 0.3088 ns at SS, is 11 ps inside its limit at a buffer of the
+  `split` stage.
+- CI passed in 29.1 minutes (1,748 s) at commit 9107ed9, over the 20-minute aim
+  (runs/runs.rst, section 2.6).
 
 Closed:
 - Full-size RTL frozen at commit 547154c (29 clock gates, `ITERATIONS` = 5, 4 to 6
   accepted), and its testbench of twelve runs against the Python reference model.
-- Sign-off's `bench` and `coverage` and the four-state reset check on the gated RTL.
-- Design, clock gate (G1 to G5) and closure plan (C1 to C5) review cases, each with
-  its test or run (`doc/design_review.rst`).
-- Mutants: 28 of 30 caught (19 of 20 in control logic) by sign-off's `mutants` check
-  alone at commit ed4978b, since the macro models count SRAM clock edges with no
-  access and the bench fails on any outside reset (`doc/design_review.rst`, T1).
-- Flow from RTL to GDS under make, with two routed ECO rounds and register swaps
-  (runs/runs.rst, section 2.1).
+- Sign-off's `bench`, `coverage` and `mutants` and the four-state reset check on the
+  gated RTL. The macro models count SRAM clock edges with no access, and the bench
+  fails on any outside reset (`doc/design_review.rst`, T1).
+- Design, clock gate (G1 to G5), closure plan (C1 to C5) and sign-off (T1) review
+  cases, each with its test or run (`doc/design_review.rst`).
+- Flow from RTL to GDS under make, with two routed ECO rounds and register swaps. One
+  `make final` from a clean checkout takes 3 hours 37 minutes on 15 cores, and the
+  whole sign-off 57 minutes (run r15).
 - Setup, hold and slew at every corner in both modes, every project check, and the
-  hand-off views (`doc/handoff.rst`, section 6), all on run r14.
+  hand-off views (`doc/handoff.rst`), all on run r15.
 
 ## Use
 
