@@ -198,7 +198,7 @@ to output, hold arcs included.
 * Static IR drop, 10.04% and 10.77% against 3% (section 4). Meeting the
   limit needs feed rows inside the outline at most 38.9 um apart, which
   the chip plan must provide (integration notes, section 3).
-* Release 1.2 (tag ``v1.2``) is run r15's database and views. Its
+* Release 1.2 (commit 0cac9ca, tag ``v1.2``) is run r15's database and views. Its
   release run gave SIGNOFF FAIL on ``ir`` alone, with 27 checks passing,
   so it is not signed off. Release
   1.1 (commit e5b0783, tag ``v1.1``) was r14's, whose release run gave

@@ -150,8 +150,8 @@ r13    FAIL (slack, electrical),       FAIL (slack, electrical, ir,    1.0, comm
        24 checks passing               mutants), 25 checks passing     tag ``v1.0``
 r14    OPEN (ir, mutants),             FAIL (ir, mutants),             1.1, commit e5b0783,
        26 checks passing               27 checks passing               tag ``v1.1``
-r15    OPEN (ir),                      FAIL (ir),                      1.2, tag ``v1.2``
-       26 checks passing               27 checks passing
+r15    OPEN (ir),                      FAIL (ir),                      1.2, commit 0cac9ca,
+       26 checks passing               27 checks passing               tag ``v1.2``
 =====  ==============================  ==============================  ========================
 
 The ``ir`` row was open in all four whole sign-offs and the ``mutants``

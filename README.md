@@ -48,7 +48,7 @@ which choose their nets and cells from the timing, absorbed it: sign-off setup i
 
 The design is not signed off. Run r15's whole sign-off gave SIGNOFF OPEN with 26
 checks passing and only `ir` open, on its row in `signoff/pending`. Release 1.2 is
-run r15 (tag `v1.2`), whose release run gave SIGNOFF FAIL on `ir` alone, with 27
+run r15 (commit 0cac9ca, tag `v1.2`), whose release run gave SIGNOFF FAIL on `ir` alone, with 27
 checks passing. Release 1.1 (commit e5b0783, tag `v1.1`) was r14's and release
 1.0 (commit c02175c, tag `v1.0`) r13's.
 
