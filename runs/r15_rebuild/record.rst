@@ -157,9 +157,10 @@ After detailed routing r15 and the earlier clean rebuild part as well
 were equal at the repair stage. Detailed routing runs on fourteen
 threads. A second detailed routing of r15's repair-stage database (the
 same SHA-256), on fourteen threads at low priority beside sign-off, left
-the same 70,306 markers after its first pass as the flow's; it had not
-ended when this record was written, so whether detailed routing repeats
-itself on one machine is not yet known.
+the same 70,306 markers after its first pass as the flow's, and was then
+killed by the system (``Killed``, beside sign-off and the release run)
+before its second pass ended. So whether detailed routing repeats itself
+on one machine is not known.
 
 The spread is therefore about 4 ps of setup at the first routed ECO and a
 few buffers and registers in the closure stages. The closure stages
