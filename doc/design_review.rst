@@ -195,7 +195,48 @@ T1     an SRAM clock gate held open (its reset     moderate  the macro models co
        it and three mutants survived
 =====  ==========================================  ========  ==========================================  ===========================================
 
-7 Open
+7 Functional ECO 1
+==================
+
+Release 1.3 settles the outcome of an arrival and a grant of one full
+queue in one slot (specification section 5.2). The change was reviewed
+against the specification before the patch was written, by a reading that
+had no part in it and by a bank-level probe (``eco/bank_probe.sv``, run by
+``make eco_probe``). The probe drives 808,704 cases: grants final at no
+edge or at edges 2, 3, 4 and 6, an arrival to the granted queue, to
+another full queue or none, for each of the four inputs of a bank, at
+16,383 and 16,382 cells, in XOFF or not, with XON levels of 16,381 to
+16,383 and 0. It reports no error on the patched RTL and 831,840 on the
+frozen RTL, every one a merged arrival kept at a full queue. The table
+gives each finding with the test that covers it.
+
+=====  ==========================================  ========  ==========================================  ===========================================
+ID     Failing case                                Severity  Fix                                         Test or run
+=====  ==========================================  ========  ==========================================  ===========================================
+E1     bench ``full_queue`` never meets a full     serious   new run ``full_collision``: queues of       bench ``full_collision``, recorded failing
+       queue with an arrival and a grant in one              several banks filled to 16,383, then        on the frozen RTL and passing on the
+       slot, so it passes on the frozen RTL and              arrivals read before and merged with their  patched RTL and both ECO netlists
+       would let a mutant back to the old test               grants, checked against the bench's model
+       survive
+E2     the orders that can occur were not         moderate  stated in specification section 5.2: an     probe: no arrival read after its own
+       stated: an arrival is first read at edge              arrival is read at edge 2 at the earliest   slot's grant, none merged at input 0;
+       2 and grants from edge 3, so it is never              and merges with a later grant of its        bench ``full_collision`` covers both orders
+       read after its own slot's grant, and                  queue; input 0 of a bank is always read     that occur
+       input 0 of a bank is never merged                     first
+E3     a dropped arrival read before the grant     moderate  none needed: the grant reads 16,383        probe at gaps of 1 to 5 edges (update,
+       writes an entry that is still in flight               through each forwarding path and writes    write and written-entry forwarding, and
+       when the grant reads it                               16,382                                      the macro); bench ``full_collision``
+E4     a merged drop now lowers the total         moderate  as specified (interface section 6): one     bench ``full_collision``:
+       occupancy by one, where release 1.2                   decrement, and the global bit follows its   ``TOTAL_OCCUPANCY`` against the model
+       changed it by none                                    hysteresis
+E5     the reference model and its checker        moderate  the model judges an arrival full before     ``model/check_model.py``, full-queue run;
+       applied the grant first, so they kept the             its slot's grant, and the checker's         fails with the old rule (run r16's record)
+       arrival                                               shadow counts drops
+E6     a dropped arrival of another profile       minor     none needed: ``MIX_COUNT`` is unchanged by  read from the RTL only; the probe used the
+       still counts in ``MIX_COUNT``                         the patch                                   queue's own profile
+=====  ==========================================  ========  ==========================================  ===========================================
+
+8 Open
 ======
 
 All findings above are now judged on routed designs (runs r14 and r15).

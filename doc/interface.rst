@@ -124,7 +124,9 @@ The block keeps one virtual output queue for each input ``i`` and output
 from input ``i`` with destination ``dest`` adds one cell to queue
 ``(i, dest)``. A grant of pair ``(i, j)`` removes one cell from queue
 ``(i, j)``. An arrival to a full queue (16383) is dropped and counted in
-``DROP_COUNT``.
+``DROP_COUNT``. The queue is judged full on its occupancy before any grant
+of the arrival's own slot, so an arrival to a full queue is dropped even
+when the same slot grants that queue (section 6).
 
 The snapshot of slot ``s`` holds, for each queue, whether it held at least
 one cell after every arrival sampled in slots before ``s`` and every grant
@@ -366,10 +368,17 @@ given below, or it is stated that the order is free.
 Case                                           Outcome
 =============================================  ==================================================
 an arrival and a grant on one queue in one     both apply; the grant takes the head that stood
-slot                                           before the arrival (3.2), and occupancy is
-                                               unchanged; the threshold checks may see
+slot, the queue holding less than 16383        before the arrival (3.2), and occupancy is
+cells                                          unchanged; the threshold checks may see
                                                the two in either order, so whether an
                                                XOFF and XON pair is sent is free
+an arrival and a grant on one full queue       the arrival is dropped and counted in
+(16383 cells) in one slot                      ``DROP_COUNT``, whatever the bank's other reads;
+                                               the grant applies: it takes the old head, the
+                                               occupancy becomes 16382 and the XON check is
+                                               made; no XOFF follows from the arrival
+                                               (release 1.3; release 1.2 kept the arrival
+                                               when its bank merged the two reads)
 an arrival of another profile and the grant    whether the arrival finds the queue empty is
 of the queue's last cell in one slot           free, so the queue's new profile and whether
                                                ``MIX_COUNT`` rises are free; such an arrival

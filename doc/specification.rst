@@ -277,8 +277,25 @@ arrival     occupancy + 1 (dropped at 16383); head, tail and profile
             XOFF check
 grant       occupancy - 1; head + 1; XON check; the grant carries the old
             head
-both        the grant, then the arrival, in one write
+both        the grant, then the arrival, in one write; the arrival is
+            dropped if the occupancy read, before the grant, is 16383
 ==========  ===========================================================
+
+An arrival is judged full against the occupancy that its queue held
+before any grant of the arrival's own slot (release 1.3). A bank may read
+an arrival at edge 2, before the matcher has made the queue's pair final
+(as late as edge 6), and may read it merged with the grant later in the
+slot; both orders come to the same result only if the full test ignores
+the grant. The merged update therefore tests the occupancy as read,
+beside the decrement, so the accept select of the increment no longer
+waits for the decrementer: the test adds no depth to the occupancy path.
+An arrival read on its own before the grant writes an unchanged entry,
+which the bank forwards to the grant's read while the write is still in
+flight, so the grant reads 16383 and writes 16382 in either order. The
+request matrix's exact write gives nonempty and more-than-one set at
+16382 and 16383 alike, and a dropped arrival changes neither bit, so its
+rules are unchanged. Release 1.2 kept a merged arrival (occupancy stayed
+16383) and dropped one read before the grant; release 1.3 drops both.
 
 An arrival that finds its queue holding cells of another profile is
 queued under the queue's profile and flagged in the write stage beside

@@ -31,6 +31,7 @@ class Checker:
         self.profile = [0] * (PORTS * PORTS)
         self.next_seq = [0] * (PORTS * PORTS)
         self.mixes = 0
+        self.drops = 0
         self.failures = []
         self.results = []
         self.slots = 0
@@ -54,6 +55,7 @@ class Checker:
         result = model.match()
         slot = result.slot
         arrivals = choose(result)
+        full = [len(cells) >= 16383 for cells in self.cells]
         model.finish(arrivals)
         self.slots += 1
         self.results.append(result)
@@ -107,7 +109,9 @@ class Checker:
                 self.profile[queue] = profile
             elif self.profile[queue] != profile:
                 self.mixes += 1
-            if len(self.cells[queue]) < 16383:
+            if full[queue]:
+                self.drops += 1
+            else:
                 self.cells[queue].append((word >> 9) & 0x7FFF)
 
         # occupancy and thresholds against the shadow
@@ -123,6 +127,8 @@ class Checker:
             if self.cells[queue] and model.profile[queue] != self.profile[queue]:
                 self.fail(slot, f"profile {model.profile[queue]} against {self.profile[queue]} on queue {queue}")
                 break
+        if model.drop_count != self.drops:
+            self.fail(slot, f"DROP_COUNT {model.drop_count} against {self.drops} arrivals at a full queue")
         if model.mix_count != self.mixes:
             self.fail(slot, f"MIX_COUNT {model.mix_count} against {self.mixes} mixed arrivals")
         for input_port, output, on in result.messages:
@@ -238,6 +244,7 @@ def chain_run(iterations, budget, seed, instances=60):
         checker.xoff = [0] * (PORTS * PORTS)
         checker.profile = [0] * (PORTS * PORTS)
         checker.mixes = 0
+        checker.drops = 0
 
         depth = rng.randrange(max(1, iterations - 3), iterations)
         bank = rng.randrange((depth + 3) // 4, 8)
@@ -273,6 +280,62 @@ def chain_run(iterations, budget, seed, instances=60):
 
 
 # ----------------------------------------------------------------------
+# Arrival and grant at a full queue
+# ----------------------------------------------------------------------
+
+def full_run(iterations, budget):
+    """Queues of 16383 cells meet an arrival with and without their grant.
+
+    The queues are loaded directly, with matching off. Inputs 0 to 3 (one
+    bank) and 20 and 23 hold full queues to outputs 0 to 3, 20 and 23. In
+    the first slot with matching on, every full queue is granted, and
+    inputs 1, 2 and 20 also send an arrival to their full queue, so each
+    arrival meets the grant and is dropped. In a slot with matching off,
+    input 3's arrival meets no grant and is dropped too.
+    """
+    model = Arbiter(iterations, budget)
+    checker = Checker(model, f"full queue it={iterations}")
+    model.write(CTRL, 0)
+    full_inputs = (0, 1, 2, 3, 20, 23)
+    for input_port in full_inputs:
+        queue = input_port * PORTS + input_port % PORTS
+        cells = [(seq % SEQ_MODULUS) for seq in range(16383)]
+        checker.cells[queue].extend(cells)
+        checker.next_seq[queue] = 16383 % SEQ_MODULUS
+        model._store(queue, (16383, 0, 16382, 0, 0))
+    rng = random.Random(5)
+
+    def arrivals_for(ports):
+        arrivals = [None] * PORTS
+        for input_port in ports:
+            queue = input_port * PORTS + input_port
+            seq = checker.next_seq[queue]
+            checker.next_seq[queue] = (seq + 1) % SEQ_MODULUS
+            arrivals[input_port] = arrival_word(input_port, 0, 0, seq)
+        return arrivals
+
+    checker.step(lambda result: arrivals_for((3,)))
+    if model.drop_count != 1:
+        checker.fail(0, f"DROP_COUNT {model.drop_count} after an arrival at a full queue with no grant")
+    model.write(CTRL, 1)
+    result = checker.step(lambda result: arrivals_for((1, 2, 20)))
+    granted = {pair.input for pair in result.pairs}
+    if granted != set(full_inputs):
+        checker.fail(result.slot, f"full queues of inputs {sorted(granted)} granted, all six expected")
+    for input_port in full_inputs:
+        if model.occupancy[input_port * PORTS + input_port] != 16382:
+            checker.fail(result.slot, f"queue ({input_port}, {input_port}) holds "
+                         f"{model.occupancy[input_port * PORTS + input_port]} after its grant")
+    if model.drop_count != 4:
+        checker.fail(result.slot, f"DROP_COUNT {model.drop_count}, 4 expected after three arrivals met their grant")
+    if result.order_dependent:
+        checker.fail(result.slot, f"order-dependent outcome on {result.order_dependent}")
+    for _ in range(4):
+        checker.step(lambda result: arrivals_for(tuple(rng.sample(full_inputs, 3))))
+    return checker
+
+
+# ----------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------
 
@@ -287,6 +350,7 @@ def main():
     for iterations in (4, 5, 6):
         runs = [traffic_run(iterations, budget, seed) for seed in (11, 12)]
         runs.append(chain_run(iterations, budget, 13))
+        runs.append(full_run(iterations, budget))
         slots = sum(run.slots for run in runs)
         grants = sum(run.grants for run in runs)
         cuts = sum(run.cuts for run in runs)

@@ -354,11 +354,11 @@ class Arbiter:
             messages.append((input_port, output, 0))
         return (occupancy, head, tail, xoff, profile)
 
-    def _apply_arrival(self, state, input_port, output, seq, new_profile, messages):
+    def _apply_arrival(self, state, input_port, output, seq, new_profile, messages, full):
         """Only an arrival that finds the queue empty sets its profile."""
         occupancy, head, tail, xoff, profile = state
         mixed = occupancy > 0 and profile != new_profile
-        if occupancy >= MAX_OCCUPANCY:
+        if full:
             return state, True, mixed
         if occupancy == 0:
             head = seq
@@ -379,10 +379,12 @@ class Arbiter:
         messages = []
         dropped = False
         mixed = False
+        # an arrival is judged full before its own slot's grant
+        full = state[0] >= MAX_OCCUPANCY
         if grant and not arrival_first:
             state = self._apply_grant(state, input_port, output, messages)
         if arrival is not None:
-            state, dropped, mixed = self._apply_arrival(state, input_port, output, *arrival, messages)
+            state, dropped, mixed = self._apply_arrival(state, input_port, output, *arrival, messages, full)
         if grant and arrival_first:
             state = self._apply_grant(state, input_port, output, messages)
         return state, messages, dropped, mixed

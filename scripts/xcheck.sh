@@ -33,7 +33,7 @@ mkdir -p "$work"
 # ----------------------------------------------------------------------
 
 cd "$root"
-mapfile -t rtl_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
+mapfile -t rtl_files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_JSON:-design.json}") \
     || fail "design.json cannot be read"
 [ ${#rtl_files[@]} -gt 0 ] || fail "design.json lists no files"
 macro_models=(tb/macros/*.sv)

@@ -1,0 +1,38 @@
+# ----------------------------------------------------------------------
+# inkberry_arb_eco1.toml  Sign-off configuration of functional ECO 1
+# ----------------------------------------------------------------------
+include  = ["signoff/inkberry_arb.limits.toml", "signoff/inkberry_arb_setup.toml",
+            "signoff/inkberry_arb_eco1_removed.toml"]
+design   = "eco/design.json"
+patience = 8
+
+# The synthesized netlist is that of the patched RTL, which equiv compares
+# with the ECO's final netlist.
+[files]
+synth = "build/inkberry_arb_eco1/1_synth.v"
+odb   = "build/inkberry_arb_eco1/6_final.odb"
+gds   = "build/inkberry_arb_eco1/6_final.gds"
+
+# The ECO starts from release 1.2's routed database. The release's cells
+# are locked while the new gates are legalized, and the dead gates that the
+# ECO removes are listed in inkberry_arb_eco1_removed.toml.
+[frozen]
+start  = "build/inkberry_arb/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "fill cells are removed before the new gates are legalized and placed again after routing; the gates of the old cones that drive nothing once the changed registers take their new cones are removed"
+
+# Figures of the ECO, bounded from its plan: 10,423 gates in the copied
+# cones with up to a fifth more for repair, no cell of the release moved,
+# and about 10,400 new nets with the 1,642 leaf nets and the nets of the
+# removed gates' inputs routed again.
+[[goal]]
+figure = "cells_added"
+max = 12500
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 16000

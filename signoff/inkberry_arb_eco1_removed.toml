@@ -1,0 +1,3 @@
+# placeholder until the ECO stage lists its removed gates
+[frozen]
+except = ["FILLER*"]
