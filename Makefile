@@ -321,6 +321,8 @@ ci: ci_signoff ci_flow
 ci_signoff:
 	@mkdir -p build
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci 2>&1 | tee build/signoff-ci.log
+	$(MAKE) --no-print-directory eco_src
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out build/signoff-ci-eco1 2>&1 | tee build/signoff-ci-eco1.log
 	python3 model/check_model.py
 	scripts/selftest.sh
 
@@ -394,7 +396,7 @@ $(ECO_STAMPS)/cones.stamp: $(ECO_DIR)/1_synth.v FORCE
 $(ECO_DIR)/cones.tcl: $(ECO_STAMPS)/cones.stamp
 	$(call eco_run,env ECO_MODULE=$(ECO_MODULE) ECO_FROZEN=rtl ECO_PATCHED=$(ECO_SRC)/rtl \
 	    ECO_STATUS=$(ECO_REPORTS)/changed.txt yosys -c eco/changed.tcl,6_0_changed)
-	$(call eco_run,python3 eco/cones.py --netlist $< --status $(ECO_REPORTS)/changed.txt \
+	$(call eco_run,python3 eco/cones.py --netlist $(ECO_DIR)/1_synth.v --status $(ECO_REPORTS)/changed.txt \
 	    --scope '$(ECO_SCOPE)' --instances $(ECO_INSTANCES) --lef $(PLATFORM_DIR)/lef/*.lef --out $@,6_0_cones)
 	@tail -n 1 $(ECO_LOGS)/6_0_cones.log
 
@@ -405,7 +407,9 @@ $(ECO_STAMPS)/eco1.stamp: $(ECO_DIR)/cones.tcl $(RESULTS_DIR)/6_final.gds FORCE
 	    flow/layer_rc.tcl flow/timing_summary.tcl constraints/func.sdc $(PLATFORM), ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(ECO_DIR)/6_1_eco_route.odb: $(ECO_STAMPS)/eco1.stamp
-	$(call eco_run,env $(ECO_ENV) BASE_DIR=$(RESULTS_DIR) ECO_PLAN=$(ECO_DIR)/cones.tcl \
+	$(call eco_run,env $(ECO_ENV) BASE_DIR=$(RESULTS_DIR) ECO_PLAN=$(ECO_DIR)/cones.tcl ECO_STEP=edit \
+	    openroad -exit -no_splash eco/eco1.tcl,eco1_edit)
+	$(call eco_run,env $(ECO_ENV) BASE_DIR=$(RESULTS_DIR) ECO_STEP=route \
 	    openroad -exit -no_splash -threads $(ROUTE_THREADS) eco/eco1.tcl,eco1_route)
 
 $(ECO_STAMPS)/close.stamp: $(ECO_DIR)/6_1_eco_route.odb FORCE

@@ -416,3 +416,41 @@ constraints of both modes from the committed files. The views and their
 files are listed in the Inkberry-ARB Hand-off Report, section 2, and the
 rest of that report gives the grid, drop and clock figures of the last
 routed run.
+
+10 Releases and engineering changes
+===================================
+
+Two releases of the block stand side by side. Release 1.2 is the block as
+first implemented. Release 1.3 is release 1.2 with functional ECO 1, made
+on release 1.2's routed database as described below, and it is the one
+to integrate. The outline, pins, pin order, supply grid, clock trees and
+the placement of every cell that both share are the same, so a chip plan
+made for release 1.2 takes release 1.3 unchanged.
+
+=======  ==================  =================================================
+Release  Database            Function
+=======  ==================  =================================================
+1.2      ``inkberry_arb``    an arrival and a grant of one full queue in one
+                             slot keep the arrival when the bank merges the
+                             two reads and drop it when the arrival is read
+                             first
+1.3      ``inkberry_arb``    such an arrival is always dropped and counted in
+         ECO 1               ``DROP_COUNT``, and the grant applies (Interface
+                             document, section 6)
+=======  ==================  =================================================
+
+10.1 Functional ECO 1
+---------------------
+
+The change is a base-layer ECO. The block has no spare cells, so the
+registers whose next state changes take new gates, copied from the
+synthesis of the patched RTL, and the gates of the old logic that drive
+nothing afterwards are removed. The new gates are placed in the rows
+with every cell of release 1.2 locked, and only the nets that they touch
+are routed again. Cells and wires change on the base layers as well as
+on the metal layers, so a mask set of release 1.2 cannot be reused.
+
+A later change made on the metal layers alone needs spare cells, and the
+block has none. The next re-implementation must place spare gates and
+flip-flops over the core, with their inputs tied, so that an ECO after
+it can be made in metal only.

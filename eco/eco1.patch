@@ -128,7 +128,7 @@ Applied by make to a copy of rtl/ and tb/ (patch -p1).
      reg_write(A_CTRL, 32'h0);
      sb_mode = MODE_NONE;
      reg_write(A_DROPS, 32'h0);
-@@ -2680,6 +2699,386 @@
+@@ -2680,6 +2699,390 @@
    endtask
  
    // ----------------------------------------------------------------------
@@ -405,7 +405,11 @@ Applied by make to a copy of rtl/ and tb/ (patch -p1).
 +
 +    // A core reset puts the round-robin pointers at 0, which the blockers
 +    // rely on. Only first-iteration accepts move them, and here only the
-+    // first blocker's.
++    // first blocker's. Traffic of an earlier run in the same simulation
++    // stops first, and the reset empties its queues.
++    tg_on = 1'b0;
++    dr_n  = 0;
++    wait_slots(2);
 +    core_reset_drive(1'b0);
 +    repeat (20)
 +      @(posedge core_clk);
@@ -515,7 +519,7 @@ Applied by make to a copy of rtl/ and tb/ (patch -p1).
    // Register ring
    // ----------------------------------------------------------------------
    function automatic bit [9:0] pick_addr(bit write);
-@@ -3152,7 +3551,9 @@
+@@ -3152,7 +3555,9 @@
      tg_first   = 0;
      tg_last    = FAR;
      dr_n       = 0;
@@ -526,7 +530,7 @@ Applied by make to a copy of rtl/ and tb/ (patch -p1).
      gl_on      = 1'b0;
      gl_n       = 0;
      core_state_clear();
-@@ -3221,6 +3622,8 @@
+@@ -3221,6 +3626,8 @@
          test_mixed_profile();
        "full_queue":
          test_full_queue();
