@@ -312,6 +312,23 @@ foreach inst $new_cells {
     $inst setPlacementStatus PLACED
 }
 
+# The averaged positions crowd the new gates into clusters, which raised
+# 51 bins of 5 um to over 90% utilization (8 in the release), and global
+# routing of the changed nets had not ended after 80 minutes. Global
+# placement of the new gates alone, at the flow's density and padding
+# and with every other cell locked, spreads them.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[info exists cell_before([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+global_placement -skip_initial_place -density 0.60 -pad_left 1 -pad_right 1 -skip_io
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
 proc legalize_new {} {
     global block cell_before
     set locked {}
