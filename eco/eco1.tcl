@@ -469,6 +469,31 @@ foreach net [$block getNets] {
         dict set dirty $name $net
     }
 }
+# Detailed routing stopped with DRT-1231 on the scan enable and scan input
+# pins of changed and leaf registers (run r16), whose nets it had not
+# touched. Every net but the clock of a register on a changed net is
+# routed again as well.
+set register_nets 0
+dict for {name net} $dirty {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if {[$other isClocked] || $other_net eq "NULL" || [$other_net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {![dict exists $dirty [$other_net getName]]} {
+                dict set dirty [$other_net getName] $other_net
+                incr register_nets
+            }
+        }
+    }
+}
+note "$register_nets more nets of registers on changed nets"
+
 set destroyed 0
 dict for {name net} $dirty {
     set wire [$net getWire]
@@ -482,10 +507,11 @@ note "[dict size $dirty] nets to route again, $destroyed wires removed"
 global_route -end_incremental -allow_congestion -congestion_iterations 30 -critical_nets_percentage 10 \
     -resistance_aware -congestion_report_file $reports_dir/eco1_congestion.rpt
 
-# A pin without an access point (DRT-1231) stops the router on nets it
-# did not touch: those nets lose their wires and the route runs again.
+# A pin without an access point (DRT-1231) can still stop the router on a
+# net it did not touch: that net loses its wires and the route runs again,
+# up to three times.
 set route_options {-output_drc $reports_dir/eco1_drc.rpt -droute_end_iter 20 -verbose 1}
-if {[catch {detailed_route {*}[subst $route_options]} message]} {
+for {set attempt 1} {[catch {detailed_route {*}[subst $route_options]} message]} {incr attempt} {
     flush stdout
     set handle [open $::env(LOG_DIR)/eco1_route.log]
     set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
@@ -499,11 +525,10 @@ if {[catch {detailed_route {*}[subst $route_options]} message]} {
         odb::dbWire_destroy [$net getWire]
         incr retry
     }
-    if {$retry == 0} {
+    if {$retry == 0 || $attempt > 3} {
         error "detailed routing stopped: $message"
     }
     note "$retry nets without pin access lose their wires, routing again"
-    detailed_route {*}[subst $route_options]
 }
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

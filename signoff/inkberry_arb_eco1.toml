@@ -22,9 +22,11 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "fill cells are removed before the new gates are legalized and placed again after routing; the gates of the old cones that drive nothing once the changed registers take their new cones are removed"
 
 # Figures of the ECO, bounded from its plan: 10,423 gates in the copied
-# cones with up to a fifth more for repair, no cell of the release moved,
-# and about 10,400 new nets with the 1,642 leaf nets and the nets of the
-# removed gates' inputs routed again.
+# cones with up to a fifth more for repair, and no cell of the release
+# moved. The plan routes 15,679 nets again: the new nets, the leaf nets,
+# the nets of the removed gates' inputs and, after DRT-1231 stopped the
+# first attempts, every other net of a register on a changed net (2,099).
+# The bound leaves a quarter more for neighbours that the router moves.
 [[goal]]
 figure = "cells_added"
 max = 12500
@@ -35,4 +37,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 16000
+max = 20000
