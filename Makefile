@@ -365,7 +365,7 @@ define eco_run
 	@$(1) > $(ECO_LOGS)/$(2).log 2>&1 || { tail -n 40 $(ECO_LOGS)/$(2).log; echo "$(2) failed, see $(ECO_LOGS)/$(2).log"; exit 1; }
 endef
 
-.PHONY: eco_src eco_synth eco1 eco_final eco_handoff eco_project_checks eco_bench_frozen eco_probe
+.PHONY: eco_src eco_synth eco1 eco_final eco_handoff eco_project_checks eco_bench_frozen eco_probe eco_picture
 
 eco_src:   $(ECO_SRC)/patched
 eco_synth: $(ECO_DIR)/1_synth.v
@@ -499,3 +499,9 @@ eco_probe: $(ECO_SRC)/patched
 	done; \
 	grep -q '^cases [1-9][0-9]* errors 0$$' $(ECO_LOGS)/probe_patched.log && \
 	grep -q '^cases [1-9][0-9]* errors [1-9]' $(ECO_LOGS)/probe_frozen.log
+
+# Placement picture of the ECO: added cells red, removed gates blue
+eco_picture: $(ECO_DIR)/6_final.gds
+	$(call eco_run,openroad -python -exit -no_splash eco/eco1_picture.py $(RESULTS_DIR)/6_final.odb \
+	    $(ECO_DIR)/6_final.odb $(ECO_REPORTS)/eco1_cells.png,eco1_picture)
+	@grep '^eco1_picture' $(ECO_LOGS)/eco1_picture.log

@@ -314,7 +314,7 @@ foreach inst $new_cells {
 
 # The averaged positions crowd the new gates into clusters, which raised
 # 51 bins of 5 um to over 90% utilization (8 in the release), and global
-# routing of the changed nets had not ended after 80 minutes. Global
+# routing of the changed nets had not ended after 70 minutes. Global
 # placement of the new gates alone, at the flow's density and padding
 # and with every other cell locked, spreads them.
 set locked {}
@@ -504,6 +504,11 @@ dict for {name net} $dirty {
 }
 note "[dict size $dirty] nets to route again, $destroyed wires removed"
 
+# The incremental router tracks only the changes made after
+# -start_incremental. The cones are copied in the edit session before it,
+# so their nets got no guides and no wires (run r16: 9,243 nets open in
+# sign-off's LVS), and reconnecting a pin of each here did not change
+# that. This stage is not closed.
 global_route -end_incremental -allow_congestion -congestion_iterations 30 -critical_nets_percentage 10 \
     -resistance_aware -congestion_report_file $reports_dir/eco1_congestion.rpt
 

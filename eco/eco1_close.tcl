@@ -36,23 +36,7 @@ write_def     $results_dir/6_final.def
 write_verilog $results_dir/6_final.v
 write_verilog -include_pwr_gnd $results_dir/6_final_pg.v
 
-# Routed layout with the new gates and the ECO's buffers highlighted
+# Routed layout picture; eco1_picture.py marks the ECO's cells
 set ::env(QT_QPA_PLATFORM) offscreen
-set base [odb::dbDatabase_create]
-odb::read_db $base $::env(BASE_DIR)/6_final.odb
-array set base_cells {}
-foreach inst [[[$base getChip] getBlock] getInsts] {
-    set base_cells([$inst getName]) 1
-}
-set added 0
-foreach inst [$block getInsts] {
-    if {![info exists base_cells([$inst getName])] && ![string match FILLER* [[$inst getMaster] getName]]} {
-        gui::highlight_inst [$inst getName] 0
-        incr added
-    }
-}
 save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $reports_dir/final.png
-set handle [open $summary a]
-puts $handle "$added cells highlighted in final.png"
-close $handle

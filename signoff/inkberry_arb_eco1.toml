@@ -19,7 +19,7 @@ gds   = "build/inkberry_arb_eco1/6_final.gds"
 [frozen]
 start  = "build/inkberry_arb/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "fill cells are removed before the new gates are legalized and placed again after routing; the gates of the old cones that drive nothing once the changed registers take their new cones are removed"
+reason = "the gates of the old cones that drive nothing once the changed registers take their new cones are removed"
 
 # Figures of the ECO, bounded from its plan: 10,423 gates in the copied
 # cones with up to a fifth more for repair, and no cell of the release

@@ -88,3 +88,97 @@ old rule (the rule put back in a scratch copy of the model):
 On the ECO configuration, sign-off's ``coverage`` and ``mutants`` passed
 before the layout was built: 28 of 30 mutants and 19 of 20 in control
 logic caught, with survivors 1, 7 and 94 as in release 1.2.
+
+3 ECO stage
+===========
+
+3.1 Cones
+---------
+
+Synthesis of the patched copy with the flow's settings gave 93,231
+cells, 120 fewer than the frozen RTL's (``voq_bank``: 17,016 against
+17,136 in eight instances). Induction on the bank's RTL before and after
+(``eco/changed.tcl``) leaves 63 of its registers changed: the occupancy,
+tail and XOFF bits (0 to 13 and 29 to 44) of ``write_entry`` and of
+``update_entry``, which takes the update's result through forwarding,
+and ``drop``, ``event_xoff`` and ``occupancy_decrement``. The head and
+profile bits, ``occupancy_increment`` and ``mix`` are proved unchanged.
+In eight banks that is 504 flip-flops.
+
+``eco/cones.py`` walks back from each of their D pins in the new netlist
+to flip-flops, macros and ports. The cones hold 10,423 gates on 10,423
+nets, with 1,642 leaves: 1,401 flip-flop outputs, 240 read-data pins of
+the queue macros and ``scan_en``. The gates are copied into release
+1.2's database under new names (``eco1_c*``, nets ``eco1_n*``), each
+changed register's D pin moves to its new cone, and the gates of the old
+cones are swept back from the old D nets while they drive nothing: 5,000
+gates are removed.
+
+3.2 Placement, repair and routing
+---------------------------------
+
+Each new gate starts at the mean position of what it connects to, and
+global placement of the new gates alone, at the flow's density of 0.60
+with one site of padding and every other cell locked, spreads them
+before legalization. The first attempts placed them by averaging only,
+which left 51 bins of 5 um over 90% utilization (8 in release 1.2) and a
+global routing of the changed nets that had not ended after 70 minutes.
+
+Repair holds every cell and net of release 1.2 except those on a net
+whose pins changed (101,627 cells and 98,046 nets held, 16,838 cells
+free). The summary of the routing session (``eco1_summary.txt``) reads:
+
+.. code-block:: text
+
+   cones placed         setup WNS  -449.2 ps  TNS   -6006.0 ps at SS, hold WNS    5.3 ps at FF
+   after repair_design  setup WNS  -186.3 ps  TNS   -1815.1 ps at SS, hold WNS    2.3 ps at FF
+   after setup repair   setup WNS    10.2 ps  TNS       0.0 ps at SS, hold WNS    2.3 ps at FF
+   after hold repair    setup WNS    10.2 ps  TNS       0.0 ps at SS, hold WNS   10.1 ps at FF
+   after legalization   setup WNS    10.2 ps  TNS       0.0 ps at SS, hold WNS   10.1 ps at FF
+   0 cells of the release moved
+   2099 more nets of registers on changed nets
+   15679 nets to route again, 4722 wires removed
+
+These figures are on placement estimates for the changed nets and on
+release 1.2's extraction for the rest.
+
+Detailed routing stopped twice with DRT-1231 in its second iteration, on
+pins of nets that it had not touched: ``update_entry[31]_reg/SE`` and,
+after the retry, ``update_seq[1]_reg/SI``, both in bank 0, a changed
+register and a leaf register. Each stop cost about ten minutes. The
+stage now routes again every net but the clock of a register on a
+changed net (2,099 more nets) and retries up to three times.
+
+4 First sign-off of the ECO
+===========================
+
+The first complete database (``make eco_final`` at commit c68bd6a) was
+judged by one whole ``signoff run signoff/inkberry_arb_eco1.toml``. The
+logic of the ECO is right: ``equiv`` proves the final netlist equal to
+the patched RTL's synthesis, register by register, and ``rtl``,
+``gatesim`` (the new run on both of the ECO's netlists, from three random
+starts and all ones), ``bench``, ``coverage``, ``mutants``, ``structure``,
+``crossings``, ``placement``, ``grid``, ``macros`` and ``drc`` pass, and
+``ir`` is open as in release 1.2. The layout is not:
+
+.. code-block:: text
+
+   FAIL  frozen       6 of 7 items passed, 437 s
+           fail listed: 1 frozen.except names that match no change: FILLER*
+   FAIL  lvs          6 of 7 items passed, 546 s
+           fail opens: 9243 of 113039 nets open: eco1_n394 (eco1_c379/Y on M1 at 175.159 101.286 um does not reach eco1_c535/A), ...
+   FAIL  electrical   9 of 13 items passed, 793 s
+           fail slew/func/SS: 9 pins over; worst eco1_c4535/A 0.3788 ns (at most 0.32), eco1_c4339/A 0.3788 ns (at most 0.32)
+   FAIL  parasitics   0 of 3 items passed, 795 s
+           fail SS: 9243 of 112917 loaded nets have no or partial parasitics (unrouted or open?): eco1_n9785, ...
+
+The fill cells are placed again under their old names and places, so
+``FILLER*`` is no exception and is taken out of the list. The 9,243
+open nets are new nets of the cones that have no wire at all. The
+incremental global router tracks only the changes made after
+``-start_incremental``, and the cones were copied in the edit session
+before it, so only the nets that repair changed in the routing session
+got guides, and the detailed router routed nothing else. Its own report
+of no violation, and the flow's extraction (setup +11.4 ps at SS, hold
++8.7 ps at FF), counted those nets as wires of no length, and so did
+``slack``, which passed. The slew misses are on the same unrouted nets.
