@@ -243,3 +243,8 @@ All findings above are now judged on routed designs (runs r14 and r15).
 Only the sign-off ``ir`` check of R3, S1 and C1 fails. With supply at the
 strap ends alone the static drop is about three times its limit, so the
 integration notes state the feed spacing that the chip plan must give.
+
+The findings of section 7 are covered in the RTL and the bench (run
+r16), but the ECO's layout is not closed, so they are not yet judged on
+a routed design.
+

@@ -204,3 +204,9 @@ to output, hold arcs included.
   1.1 (commit e5b0783, tag ``v1.1``) was r14's, whose release run gave
   SIGNOFF FAIL on ``ir`` and ``mutants``, and release 1.0 (tag ``v1.0``)
   was r13's.
+* Release 1.3 (functional ECO 1) is not made. The ECO's logic passes
+  sign-off's function and equivalence checks, but 9,243 nets of its
+  copied cones have no wire (record of run r16), and its views were not
+  built. ``make handoff`` builds them into
+  ``build/inkberry_arb_eco1/handoff`` once the ECO's layout is closed.
+

@@ -28,6 +28,7 @@ r12    RTL 547154c, flow 31e05a9    sign-off    -87.7      -482.8         +6.5  
 r13    RTL 547154c, flow a573c13    sign-off    -28.5      -249.0         +8.9         0          0          106,319    14,270
 r14    r13 + ECO, flow 510d38b      sign-off    +11.7      0.0            +8.9         0          0          106,354    14,278
 r15    RTL 547154c, flow 510d38b    sign-off    +14.0      0.0            +10.3        0          0          106,336    14,280
+r16    r15 + ECO 1, patched RTL     sign-off    +11.4      0.0            +8.7         .          9,243 open 112,293    14,834
 =====  ===========================  ==========  =========  =============  ===========  =========  =========  =========  ============
 
 Cells are the synthesized netlist's for r01 and the placed design's,
@@ -220,6 +221,8 @@ Commit      Conditions                                        Time
             r13's detailed routing
 6453c51     the last landed commit when measured              24.3 min (1,459 s)
 9107ed9     the last landed commit when measured              29.1 min (1,748 s)
+29f9354     clean clone with an empty HOME, with the ECO      11.6 min (698 s)
+            configuration's bench, no flow run beside it
 ==========  ================================================  ==================
 
 At 7b78ac4 synthesis took 17 minutes of the run, 815 s of them in ABC's
@@ -280,3 +283,14 @@ mutants open; from commit ed4978b its ``mutants`` check passes.
   where the runs part; the cause of DRT-1231; the whole sign-off (SIGNOFF
   OPEN, only ``ir`` open, setup +14.0 ps, hold +10.3 ps), the power split,
   the hand-off views and the release run of release 1.2.
+
+3 Functional ECO 1, run r16
+===========================
+
+Run r16 is the first build of functional ECO 1 on release 1.2's routed
+database (record of run r16). Its slack in the run table is read with
+the copied cones unrouted: 9,243 of their nets have no wire, which
+sign-off's ``routing``, ``lvs`` and ``parasitics`` report as open, so the
+figures are not those of a finished layout. Its logic passed every
+function and equivalence check. Release 1.3 was not made.
+

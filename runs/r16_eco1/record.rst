@@ -182,3 +182,69 @@ got guides, and the detailed router routed nothing else. Its own report
 of no violation, and the flow's extraction (setup +11.4 ps at SS, hold
 +8.7 ps at FF), counted those nets as wires of no length, and so did
 ``slack``, which passed. The slew misses are on the same unrouted nets.
+
+A second routing session reconnected one pin of each of the 15,679 nets
+before ``-end_incremental``, to mark them for the router. Its detailed
+routing repeated the first one's violation counts iteration by iteration
+(21,953, then 8, 7 and 7), so the marks changed nothing, and the session
+was stopped. In a scratch session on the routed database, five of the
+unrouted nets got no guides from the same steps. The ECO stage is not
+closed, and the script says so where the marks stood.
+
+5 Figures
+=========
+
+The table compares sign-off's figures of release 1.2 (run r15) with
+those of the ECO's first database. The ECO's timing and power are read
+with 9,243 nets unrouted, so they are not the figures of a finished
+layout.
+
+===============================  ==================  ===========================
+Figure                           Release 1.2 (r15)   ECO 1, first database (r16)
+===============================  ==================  ===========================
+setup slack, SS                  +14.0 ps            +11.4 ps (unrouted cones)
+hold slack, FF                   +10.3 ps            +8.7 ps (unrouted cones)
+cells placed                     106,336             112,293
+utilization                      60.54%              62.15%
+power, TT                        113.53 mW           113.82 mW
+static drop                      10.77% (VSS)        10.81%
+cells added (goal at most        .                   10,957
+12,500)
+cells removed                    .                   5,000
+cells moved (goal 0)             .                   0
+nets rerouted (goal at most      .                   11,765
+20,000)
+===============================  ==================  ===========================
+
+The goals pass, but the rerouted nets are counted on a layout that lacks
+the wires of the cones, so that figure will rise once they are routed.
+The sign-off run wrote its figures to ``runs/signoff.csv``; they were not
+kept, since they describe an unfinished layout.
+
+6 Not done
+==========
+
+* The ECO's layout is not closed, so its whole sign-off gives SIGNOFF FAIL
+  on ``routing``, ``lvs``, ``parasitics`` and ``electrical`` beside the
+  open ``ir``, and ``frozen`` failed on the ``FILLER*`` exception, which
+  is now out and was not judged again. These stand in ``signoff/pending``.
+  Release 1.3 was not made and no release run was made on the ECO's
+  configuration.
+* The next attempt copies the cones after ``global_route
+  -start_incremental`` in the routing session itself, as the ECO recipe
+  of the sign-off tool's notes has it, and keeps only the sweep of dead
+  gates, which corrupted the heap with the timer loaded, in a session of
+  its own.
+* ``make handoff`` now builds the ECO's views too; they were not built
+  in this run.
+* The second routing session repaired differently from the first on the
+  same edited database (473 buffers in 246 nets against 436 in 175 at
+  ``repair_design``); the cause was not traced.
+* An accidental ``make`` with ``THREADS=2`` during the sign-off rebuilt
+  ``build/platform`` from this checkout's path, which changed
+  ``platform.tcl`` and ``asap7.lyt`` (their paths only; the libraries,
+  LEFs and GDS matched a fresh copy). ``make platform`` in run r15's
+  clone then rebuilt it as r15 had it, and the synthesis stamp of
+  release 1.2 matches again, so no stage of release 1.2 is redone. It
+  also copied the patched sources again while the sign-off read them;
+  the content was the same and every function check passed.

@@ -46,25 +46,39 @@ which choose their nets and cells from the timing, absorbed it: sign-off setup i
 
 ## Status
 
-The design is not signed off. Run r15's whole sign-off gave SIGNOFF OPEN with 26
-checks passing and only `ir` open, on its row in `signoff/pending`. Release 1.2 is
-run r15 (commit 0cac9ca, tag `v1.2`), whose release run gave SIGNOFF FAIL on `ir` alone, with 27
-checks passing. Release 1.1 (commit e5b0783, tag `v1.1`) was r14's and release
-1.0 (commit c02175c, tag `v1.0`) r13's.
+The design is not signed off. Release 1.2 is run r15 (commit 0cac9ca, tag `v1.2`):
+its whole sign-off gave SIGNOFF OPEN with 26 checks passing and only `ir` open, and its
+release run SIGNOFF FAIL on `ir` alone. Release 1.1 (commit e5b0783, tag `v1.1`) was
+r14's and release 1.0 (commit c02175c, tag `v1.0`) r13's.
 
-Open (the drop, three mutant survivors and the full-queue case stand in `signoff/pending`):
+Release 1.3 (functional ECO 1) is not made. The specification and the interface now
+give one outcome for an arrival and a grant of one full queue in one slot (the arrival
+is dropped), and `eco/` holds the patch, the bench run `full_collision` and the ECO
+stage on release 1.2's routed database. Run r16 (runs/r16_eco1/record.rst, sign-off at
+commit c68bd6a) proved the ECO's logic (`equiv`, `rtl`, `gatesim`, `bench`, `coverage`,
+`mutants` pass, and the new run fails on the frozen RTL), but its whole sign-off gave
+SIGNOFF FAIL: 9,243 nets of the copied cones have no wire, because the incremental
+global router gave guides only to nets changed after `-start_incremental`. No release
+run was made on the ECO's configuration.
+
+Open (all stand in `signoff/pending`):
+- The ECO's layout: `routing`, `lvs`, `parasitics` and `electrical` fail on the
+  unrouted cone nets; `frozen` failed on a `FILLER*` exception that is now removed
+  and was not judged again. Release 1.2 itself still keeps a merged arrival at a full
+  queue, against specification section 5.2.
 - Static IR drop of 10.04% on VDD and 10.77% on VSS against 3%, after three measured
   attempts. Feed rows inside the outline at most 38.9 um apart are needed, which the
   integration notes (section 3) ask of the chip plan.
-- Mutant survivors 1, 7 and 94 show at no port; the bars allow for them.
+- Mutant survivors 1, 7 and 94 show at no port; the bars allow for them (the ECO's
+  configuration gives the same three).
 - `flow/vt_swap.tcl` finds cells by database name and so skips every register. The
   `regswap` stage covers the last paths (run r14's record, section 5).
-- The routed ECO's detailed routing stops with DRT-1231 on scan-enable pins of
-  untouched nets (r15: two pins in the first round), and a retry routes those nets
-  again. The likely cause is the pin's single access point boxed in by fixed wires;
-  `-min_access_points 2` waits for the next re-implementation (run r15's record,
-  section 5).
-- Two outcomes are documented for an arrival and a grant of one full queue in a slot.
+- Detailed routing of a routed ECO stops with DRT-1231 on scan-enable and scan-input
+  pins of untouched nets (r15 twice, r16 twice). The ECO stage now routes again every
+  net of a register on a changed net and retries; `-min_access_points 2` waits for
+  the next re-implementation.
+- The next re-implementation must place spare cells, since a later metal-only ECO
+  needs them (integration notes, section 10.1).
 - Clock nets get double spacing at the default width, as the double width (0.048 um
   on M5) is not in M5's width table (run r05's record, section 2).
 - Attempt 1 was not confirmed alone on a routed design (run r09 stopped in hold repair).
@@ -72,12 +86,12 @@ Open (the drop, three mutant survivors and the full-queue case stand in `signoff
   makes it fail rather than pass.
 - The placer's second timing-driven pass crashes (signal 8), so placement makes one
   and its timing is worse than r10's (run r11's record, sections 1 and 4).
-- The worst slew, 0.3088 ns at SS, is 11 ps inside its limit at a buffer of the
-  `split` stage.
-- CI passed in 29.1 minutes (1,748 s) at commit 9107ed9, over the 20-minute aim
-  (runs/runs.rst, section 2.6).
+- The worst slew of release 1.2, 0.3088 ns at SS, is 11 ps inside its limit.
 
 Closed:
+- One outcome for an arrival and a grant of one full queue, in the specification, the
+  interface, the reference model and the patched RTL and bench, reviewed with a
+  bank-level probe (`doc/design_review.rst`, E1 to E6).
 - Full-size RTL frozen at commit 547154c (29 clock gates, `ITERATIONS` = 5, 4 to 6
   accepted), and its testbench of twelve runs against the Python reference model.
 - Sign-off's `bench`, `coverage` and `mutants` and the four-state reset check on the
@@ -90,6 +104,8 @@ Closed:
   whole sign-off 57 minutes (run r15).
 - Setup, hold and slew at every corner in both modes, every project check, and the
   hand-off views (`doc/handoff.rst`), all on run r15.
+- CI, with the ECO configuration's bench, passed in 11.6 minutes (698 s) in a fresh
+  clone with an empty HOME at commit 29f9354 (runs/runs.rst, section 2.6).
 
 ## Use
 
@@ -110,14 +126,18 @@ make eco           # slew and hold repair, threshold swaps and drive steps on ex
 make split         # buffers on the long nets of near-critical paths, incremental re-route, threshold swaps on a new extraction: 5_split.odb
 make regswap       # SLVT swaps of the registers on the paths within 10 ps, hold kept at FF: 5_regswap.odb
 make final         # 6_final.odb, .def, .v, .gds
-make handoff       # abstract LEF, netlist and scan chains, SPEF, Liberty at SS, TT and FF, SDC per mode, read against each other
-make signoff       # the whole sign-off run, then the project's checks (SIGNOFF_FLAGS=--record renews runs/signoff.csv, SIGNOFF_JOBS sets its cores)
+make eco_final     # functional ECO 1 on release 1.2's database: build/inkberry_arb_eco1/6_final.gds (layout not closed)
+make eco_bench_frozen  # the patched bench's new run on the frozen RTL, which must fail
+make eco_probe     # bank-level collision probe on the patched and frozen RTL
+make handoff       # abstract LEF, netlist and scan chains, SPEF, Liberty at SS, TT and FF, SDC per mode, read against each other, for both databases
+make signoff       # the whole sign-off runs of release 1.2 and of the ECO, each with the project's checks (SIGNOFF_FLAGS=--record renews runs/signoff.csv, SIGNOFF_JOBS sets its cores)
 make ci            # the test command of CI
 make model         # regenerate tests/cases from the reference model
 ```
 
 The test command is `.ci/run`, which runs `make -j2 ci`: sign-off's
-`lock`, `design`, `bench`, `coverage` and `mutants` checks, the model's
+`lock`, `design`, `bench`, `coverage` and `mutants` checks, the ECO configuration's
+`lock`, `design` and `bench`, the model's
 self-check and the project checks' self-test, beside the flow through
 global placement and legalization (`build/ci/3_ci.odb`), `signoff run
 --early` on that database and `scripts/check_floorplan.py`.
@@ -136,6 +156,7 @@ committed files.
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | technology set-up, synthesis, OpenROAD stages, grid analysis, GDS stream |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `eco/` | functional ECO 1: patch of the frozen RTL and bench, its design file, the ECO stage scripts and the bank probe |
+| `signoff/` | sign-off configurations of release 1.2 and of the ECO, locked limits, open items |
 | `doc/` | specification, interface, integration notes, hand-off report, design review |
 | `runs/` | run table, run records and pictures |
