@@ -220,8 +220,6 @@ odb::dbDatabase_destroy $base
 
 read_db $results_dir/6_0_eco_edit.odb
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 
 source $flow_dir/layer_rc.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDF*}
@@ -349,6 +347,49 @@ proc legalize_new {} {
 legalize_new
 write_db $results_dir/6_1_eco_place.odb
 
+# ----------------------------------------------------------------------
+# Incremental global routing starts
+# ----------------------------------------------------------------------
+
+# The incremental router routes only the nets that change after
+# -start_incremental. The cones' nets were made in the edit session,
+# before it, so in run r16 they got no guides and no wires, and
+# reconnecting a pin of each did not mark them. Each net whose pins
+# differ from the release's is therefore made again here: a fresh net
+# takes its pins and, once the old net is gone, its name. A trial on
+# run r16's placed database gave all 10,423 cone nets guides this way.
+# It runs before the constraints and parasitics are read, since the
+# timer's parasitics of a destroyed net corrupted the heap.
+global_route -start_incremental
+set renew {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial]
+        && !([info exists pins_before($name)] && $pins_before($name) eq [net_pins $net])} {
+        lappend renew $name
+    }
+}
+set renewed 0
+foreach name $renew {
+    set net [$block findNet $name]
+    set fresh [odb::dbNet_create $block "eco1_renew_$renewed"]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $fresh
+    }
+    foreach bterm [$net getBTerms] {
+        $bterm disconnect
+        $bterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    $fresh rename $name
+    incr renewed
+}
+note "$renewed nets with new pins made again for the incremental router"
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
 # Every net is first estimated from placement. The release's extraction
 # then replaces the estimate on the nets it holds, and the nets whose pins
 # changed are estimated again. Repair estimates what it changes.
@@ -368,7 +409,6 @@ foreach net [$block getNets] {
     }
 }
 note "$estimated nets with new pins estimated from placement"
-global_route -start_incremental
 est::set_parasitics_src placement
 timing_summary "cones placed" $summary
 if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "place"} {
@@ -409,7 +449,11 @@ foreach inst [$block getInsts] {
     }
 }
 note "[llength $held] cells and [llength $held_nets] nets of the release held, [dict size $free] cells on changed nets free"
-repair_design -slew_margin 10 -cap_margin 10
+# In run r16 a routed cone net read 379 ps of slew against the 320 ps
+# limit (a BUFx2 into nine loads), where repair to 10% below the limit
+# on the placement estimate had passed it, so the ECO repairs to a
+# quarter below the limit.
+repair_design -slew_margin 25 -cap_margin 20
 timing_summary "after repair_design" $summary
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
 timing_summary "after setup repair" $summary
@@ -504,11 +548,8 @@ dict for {name net} $dirty {
 }
 note "[dict size $dirty] nets to route again, $destroyed wires removed"
 
-# The incremental router tracks only the changes made after
-# -start_incremental. The cones are copied in the edit session before it,
-# so their nets got no guides and no wires (run r16: 9,243 nets open in
-# sign-off's LVS), and reconnecting a pin of each here did not change
-# that. This stage is not closed.
+# The renewed nets, the nets that repair made and the nets of moved
+# cells are routed; the others keep the release's guides.
 global_route -end_incremental -allow_congestion -congestion_iterations 30 -critical_nets_percentage 10 \
     -resistance_aware -congestion_report_file $reports_dir/eco1_congestion.rpt
 

@@ -23,6 +23,47 @@ timing_summary "ECO routed, extracted" $summary
 # Swaps to SLVT on the paths within 10 ps change no wire and move no cell.
 swap_setup_paths 10.0 $reports_dir/eco1_swaps.txt
 timing_summary "after threshold swaps" $summary
+
+# A cell that the ECO made and whose output breaks a slew limit on the
+# extraction goes to SLVT, which keeps its footprint and its wires. Cells
+# of the release keep their threshold.
+set base [odb::dbDatabase_create]
+odb::read_db $base $::env(BASE_DIR)/6_final.odb
+array set in_release {}
+foreach inst [[[$base getChip] getBlock] getInsts] {
+    set in_release([$inst getName]) 1
+}
+odb::dbDatabase_destroy $base
+for {set pass 1} {$pass <= 3} {incr pass} {
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set drivers {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            continue
+        }
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set name [[$other getInst] getName]
+            if {[$other isOutputSignal] && ![info exists in_release($name)]} {
+                dict set drivers $name 1
+            }
+        }
+    }
+    set count 0
+    foreach name [dict keys $drivers] {
+        incr count [swap_to_slvt $name]
+    }
+    set handle [open $summary a]
+    puts $handle "slew pass $pass: [dict size $drivers] ECO drivers of pins over their slew limit, $count to SLVT"
+    close $handle
+    if {$count == 0} {
+        break
+    }
+}
+timing_summary "after slew swaps" $summary
 report_check_types -max_slew -max_capacitance -violators > $reports_dir/eco1_electrical.txt
 report_checks -path_delay max -corner ss -group_path_count 5 -format end > $reports_dir/eco1_setup_ends.txt
 report_checks -path_delay min -corner ff -group_path_count 5 -format end > $reports_dir/eco1_hold_ends.txt

@@ -26,7 +26,13 @@ reason = "the gates of the old cones that drive nothing once the changed registe
 # moved. The plan routes 15,679 nets again: the new nets, the leaf nets,
 # the nets of the removed gates' inputs and, after DRT-1231 stopped the
 # first attempts, every other net of a register on a changed net (2,099).
-# The bound leaves a quarter more for neighbours that the router moves.
+# Sign-off also counts each net that the removed gates drove as rerouted
+# (run r16: 11,765 = 5,000 nets gone + 5,119 nets of the release with
+# new wires + 1,714 new nets with wires), so the plan's figure is
+# 15,679 + 5,000 = 20,679. The bound leaves a quarter of the 15,679 more
+# for neighbours that the router moves. It was 20,000, without the
+# removed nets, until run r16 showed how they count; it was raised while
+# run r17's routing ran, before any of its figures were read.
 [[goal]]
 figure = "cells_added"
 max = 12500
@@ -37,4 +43,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 20000
+max = 25000
