@@ -360,7 +360,14 @@ write_db $results_dir/6_1_eco_place.odb
 # run r16's placed database gave all 10,423 cone nets guides this way.
 # It runs before the constraints and parasitics are read, since the
 # timer's parasitics of a destroyed net corrupted the heap.
-global_route -start_incremental
+#
+# The router takes the wires that it finds at -start_incremental as
+# blockages and does not give their room back when they go. In run r17
+# the wires of the renewed nets of the release and of the registers'
+# other nets went after it, global routing ended congested, and 1,645
+# nets came out longer than 1.5 times their half perimeter plus 10 um
+# (592 in release 1.2), a cone net of 59 um at 512 um of wire. Those
+# wires now go before it.
 set renew {}
 foreach net [$block getNets] {
     set name [$net getName]
@@ -369,6 +376,37 @@ foreach net [$block getNets] {
         lappend renew $name
     }
 }
+# Detailed routing stopped with DRT-1231 on the scan enable and scan input
+# pins of changed and leaf registers (run r16), whose nets it had not
+# touched, so every other net but the clock of a register on a renewed
+# net is routed again too, on the release's guides.
+set unwired {}
+foreach name $renew {
+    dict set unwired $name 1
+    foreach iterm [[$block findNet $name] getITerms] {
+        set inst [$iterm getInst]
+        if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if {![$other isClocked] && $other_net ne "NULL" && [$other_net getSigType] eq "SIGNAL"} {
+                dict set unwired [$other_net getName] 1
+            }
+        }
+    }
+}
+set destroyed 0
+foreach name [dict keys $unwired] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+note "[dict size $unwired] nets of changed pins and of their registers, $destroyed wires removed before global routing starts"
+
+global_route -start_incremental
 set renewed 0
 foreach name $renew {
     set net [$block findNet $name]
@@ -513,10 +551,9 @@ foreach net [$block getNets] {
         dict set dirty $name $net
     }
 }
-# Detailed routing stopped with DRT-1231 on the scan enable and scan input
-# pins of changed and leaf registers (run r16), whose nets it had not
-# touched. Every net but the clock of a register on a changed net is
-# routed again as well.
+# As before global routing, every net but the clock of a register on a
+# changed net is routed again; repair can add a few such nets, whose
+# wires go only here.
 set register_nets 0
 dict for {name net} $dirty {
     foreach iterm [$net getITerms] {
@@ -551,7 +588,7 @@ note "[dict size $dirty] nets to route again, $destroyed wires removed"
 # The renewed nets, the nets that repair made and the nets of moved
 # cells are routed; the others keep the release's guides.
 global_route -end_incremental -allow_congestion -congestion_iterations 30 -critical_nets_percentage 10 \
-    -resistance_aware -congestion_report_file $reports_dir/eco1_congestion.rpt
+    -resistance_aware -verbose -congestion_report_file $reports_dir/eco1_congestion.rpt
 
 # A pin without an access point (DRT-1231) can still stop the router on a
 # net it did not touch: that net loses its wires and the route runs again,

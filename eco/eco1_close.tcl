@@ -24,9 +24,12 @@ timing_summary "ECO routed, extracted" $summary
 swap_setup_paths 10.0 $reports_dir/eco1_swaps.txt
 timing_summary "after threshold swaps" $summary
 
-# A cell that the ECO made and whose output breaks a slew limit on the
-# extraction goes to SLVT, which keeps its footprint and its wires. Cells
-# of the release keep their threshold.
+# A driver of a pin over its slew limit on the extraction goes to SLVT,
+# which keeps its footprint and its wires, where the ECO made the driver
+# or gave its net new loads: run r18's only such net was a leaf net, a
+# register of the release (SDFHx1) into five loads, two of them copied
+# gates, at 333 ps against 320. Other cells of the release keep their
+# threshold.
 set base [odb::dbDatabase_create]
 odb::read_db $base $::env(BASE_DIR)/6_final.odb
 array set in_release {}
@@ -45,10 +48,15 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
             continue
         }
+        set changed 0
         foreach other [$net getITerms] {
-            set name [[$other getInst] getName]
-            if {[$other isOutputSignal] && ![info exists in_release($name)]} {
-                dict set drivers $name 1
+            if {![info exists in_release([[$other getInst] getName])]} {
+                set changed 1
+            }
+        }
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && $changed} {
+                dict set drivers [[$other getInst] getName] 1
             }
         }
     }
