@@ -245,6 +245,8 @@ strap ends alone the static drop is about three times its limit, so the
 integration notes state the feed spacing that the chip plan must give.
 
 The findings of section 7 are covered in the RTL and the bench (run
-r16), but the ECO's layout is not closed, so they are not yet judged on
-a routed design.
+r16) and judged on release 1.3's routed design (run r19): ``bench`` and
+``gatesim`` with the run ``full_collision`` on both of the ECO's
+netlists, ``equiv`` against the patched RTL and ``frozen`` against
+release 1.2 pass.
 

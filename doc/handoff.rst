@@ -204,9 +204,37 @@ to output, hold arcs included.
   1.1 (commit e5b0783, tag ``v1.1``) was r14's, whose release run gave
   SIGNOFF FAIL on ``ir`` and ``mutants``, and release 1.0 (tag ``v1.0``)
   was r13's.
-* Release 1.3 (functional ECO 1) is not made. The ECO's logic passes
-  sign-off's function and equivalence checks, but 9,243 nets of its
-  copied cones have no wire (record of run r16), and its views were not
-  built. ``make handoff`` builds them into
-  ``build/inkberry_arb_eco1/handoff`` once the ECO's layout is closed.
+* Release 1.3 (functional ECO 1, tag ``v1.3``) is run r19's ECO
+  database and views (``make handoff`` builds them into
+  ``build/inkberry_arb_eco1/handoff``). Its whole sign-off gave SIGNOFF
+  OPEN with 28 checks passing and only ``ir`` open (section 8); its
+  release run had not ended when this report was written.
 
+8 Release 1.3
+=============
+
+Release 1.3 is release 1.2 with functional ECO 1, made as a base-layer
+ECO on release 1.2's routed database (record of run r19). Outline, pins,
+pin order, clock tree and the placement of every cell of release 1.2
+that it keeps are unchanged (sign-off ``frozen``, 0 changes). Its
+figures, from sign-off and ``make eco_project_checks`` on run r19:
+
+==========================  ==================  ==================
+Figure                      Release 1.2 (r15)   Release 1.3 (r19)
+==========================  ==================  ==================
+setup slack, SS             +14.0 ps            +5.9 ps
+hold slack, FF              +10.3 ps            +9.6 ps
+worst slew, SS              0.3088 ns           0.3102 ns
+worst load                  19.26 of 23.04 fF   20.12 of 23.04 fF (FF)
+power, TT, ``workload``     113.53 mW           114.14 mW
+static drop VDD / VSS       10.04% / 10.77%     10.08% / 10.84%
+utilization, routed         60.54%              62.25%
+SLVT share                  10.24%              9.77%
+``core_clk`` port skew, SS  22.1 ps             21.8 ps
+``core_clk`` insertion, SS  313.4 ps            314.6 ps
+==========================  ==================  ==================
+
+``make eco_handoff`` built the ECO's LEF abstract, netlist, scan chains,
+SPEF, Liberty at SS, TT and FF (one corner a session) and the SDC of
+both modes, and ``scripts/check_views.py`` read them against each other
+and the final DEF with every item passing.

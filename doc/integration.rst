@@ -420,10 +420,10 @@ routed run.
 10 Releases and engineering changes
 ===================================
 
-Release 1.2 is the block as first implemented. Release 1.3 will be
-release 1.2 with functional ECO 1, made on release 1.2's routed database
-as described below. Its logic is proved, but its layout is not closed
-(record of run r16), so release 1.2 is the one delivered now. The outline, pins, pin order, supply grid, clock trees and
+Release 1.2 is the block as first implemented. Release 1.3 is release
+1.2 with functional ECO 1, made on release 1.2's routed database as
+described below (record of run r19): its whole sign-off gives SIGNOFF
+OPEN with only the static drop open, as release 1.2's does. The outline, pins, pin order, supply grid, clock trees and
 the placement of every cell that both share are the same, so a chip plan
 made for release 1.2 will take release 1.3 unchanged.
 

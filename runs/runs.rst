@@ -29,6 +29,9 @@ r13    RTL 547154c, flow a573c13    sign-off    -28.5      -249.0         +8.9  
 r14    r13 + ECO, flow 510d38b      sign-off    +11.7      0.0            +8.9         0          0          106,354    14,278
 r15    RTL 547154c, flow 510d38b    sign-off    +14.0      0.0            +10.3        0          0          106,336    14,280
 r16    r15 + ECO 1, patched RTL     sign-off    +11.4      0.0            +8.7         .          9,243 open 112,293    14,834
+r17    r15 + ECO 1, eco1 db746ab    ECO routed  -1,050.3   -13,163.4      +10.0        congested  0          not read   not read
+r18    r15 + ECO 1, eco1 3c4b1a0    ECO closed  +5.9       0.0            +9.6         0          0          111,977    not read
+r19    r15 rebuilt + ECO 1          sign-off    +5.9       0.0            +9.6         0          0          112,624    14,869
 =====  ===========================  ==========  =========  =============  ===========  =========  =========  =========  ============
 
 Cells are the synthesized netlist's for r01 and the placed design's,
@@ -72,6 +75,13 @@ without the macros. Its whole sign-off gave SIGNOFF OPEN, with only
 Run r15 is a clean rebuild of the same RTL by one ``make final`` from a
 fresh clone, with the flow of r14, and its figures are measured as r14's.
 Its whole sign-off gave SIGNOFF OPEN with only ``ir`` open.
+Runs r17 and r18 build functional ECO 1 on r15's database; their slack
+and hold are the ECO stage's own on its extraction (r17 before, r18
+after the closing swaps), cells are the stage's count, and r17's global
+routing ended congested (GRT-0115). Run r19 rebuilds r15 on a new
+machine, with the same figure at every stage, and builds the ECO on it;
+its slack, hold and area are sign-off's and its cells
+``scripts/check_layout.py``'s.
 
 2 Closure of the gated design, runs r10 to r14
 ==============================================
@@ -153,6 +163,9 @@ r14    OPEN (ir, mutants),             FAIL (ir, mutants),             1.1, comm
        26 checks passing               27 checks passing               tag ``v1.1``
 r15    OPEN (ir),                      FAIL (ir),                      1.2, commit 0cac9ca,
        26 checks passing               27 checks passing               tag ``v1.2``
+r19    OPEN (ir), 28 checks passing,   not finished when recorded      1.3 (ECO 1), tag
+       ECO configuration; rebuilt                                      ``v1.3``
+       release 1.2: OPEN (ir), 28
 =====  ==============================  ==============================  ========================
 
 The ``ir`` row was open in all four whole sign-offs and the ``mutants``
@@ -223,6 +236,8 @@ Commit      Conditions                                        Time
 9107ed9     the last landed commit when measured              29.1 min (1,748 s)
 29f9354     clean clone with an empty HOME, with the ECO      11.6 min (698 s)
             configuration's bench, no flow run beside it
+fcd0843     clean clone with an empty HOME, beside run r19's  15.2 min (912 s)
+            synthesis and placement
 ==========  ================================================  ==================
 
 At 7b78ac4 synthesis took 17 minutes of the run, 815 s of them in ABC's
@@ -283,9 +298,16 @@ mutants open; from commit ed4978b its ``mutants`` check passes.
   where the runs part; the cause of DRT-1231; the whole sign-off (SIGNOFF
   OPEN, only ``ir`` open, setup +14.0 ps, hold +10.3 ps), the power split,
   the hand-off views and the release run of release 1.2.
+* ``r16_eco1/record.rst``: the first build of functional ECO 1, its
+  logic signed off, its cone nets unrouted.
+* ``r18_eco1/record.rst``: runs r17 and r18, the routing of the ECO's
+  cones by the incremental router.
+* ``r19_release13/record.rst``: release 1.2 rebuilt on a new machine and
+  release 1.3 made and signed off (SIGNOFF OPEN, only ``ir``), with the
+  ECO's placement picture.
 
-3 Functional ECO 1, run r16
-===========================
+4 Functional ECO 1, runs r16 to r19
+===================================
 
 Run r16 is the first build of functional ECO 1 on release 1.2's routed
 database (record of run r16). Its slack in the run table is read with
@@ -294,3 +316,9 @@ sign-off's ``routing``, ``lvs`` and ``parasitics`` report as open, so the
 figures are not those of a finished layout. Its logic passed every
 function and equivalence check. Release 1.3 was not made.
 
+Run r17 renewed the cones' nets so that the incremental router routes
+them, but removed old wires after ``-start_incremental`` and ended
+congested; run r18 removed them before it and routed clean (record of
+runs r17 and r18). Run r19 rebuilt release 1.2 and the ECO on a new
+machine; the ECO's whole sign-off gave SIGNOFF OPEN with only ``ir``
+open, which makes release 1.3 (record of run r19).

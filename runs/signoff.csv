@@ -14,3 +14,18 @@ inkberry_arb,setup_slack_ns,0.013998
 inkberry_arb,synth_cells,94962
 inkberry_arb,timed_endpoints,57041
 inkberry_arb,wire_length_um,980474
+inkberry_arb_eco1,bench_port_gbps,217.687
+inkberry_arb_eco1,bench_slot_cycles,10
+inkberry_arb_eco1,cell_area_um2,14868.8
+inkberry_arb_eco1,core_area_um2,34578.5
+inkberry_arb_eco1,die_area_um2,36237.1
+inkberry_arb_eco1,excepted_endpoints,3624
+inkberry_arb_eco1,exceptions,14
+inkberry_arb_eco1,hold_slack_ns,0.009621
+inkberry_arb_eco1,max_delays_ns,1.176
+inkberry_arb_eco1,period_ns,1.176
+inkberry_arb_eco1,power_mw,114.136
+inkberry_arb_eco1,setup_slack_ns,0.005899
+inkberry_arb_eco1,synth_cells,94806
+inkberry_arb_eco1,timed_endpoints,57041
+inkberry_arb_eco1,wire_length_um,1.07048e+06

@@ -133,8 +133,10 @@ ECO on a fresh machine and judges both.
 5 Picture
 =========
 
-``eco1_cells.png`` is the ECO's placement (``make eco_picture``): the
-added cells in red, the removed gates in blue, over the release's cells.
+The ECO's placement picture (``make eco_picture``: the added cells in
+red, the removed gates in blue, over the release's cells) drawn from run
+r18 is byte for byte the one of run r19, and is kept with run r19's
+record (``r19_release13/eco1_cells.png``).
 
 6 Not done
 ==========

@@ -46,66 +46,59 @@ which choose their nets and cells from the timing, absorbed it: sign-off setup i
 
 ## Status
 
-The design is not signed off. Release 1.2 is run r15 (commit 0cac9ca, tag `v1.2`):
-its whole sign-off gave SIGNOFF OPEN with 26 checks passing and only `ir` open, and its
-release run SIGNOFF FAIL on `ir` alone. Release 1.1 (commit e5b0783, tag `v1.1`) was
-r14's and release 1.0 (commit c02175c, tag `v1.0`) r13's.
+The design is not signed off: static IR drop is about three times its limit, so no
+release passes the release bars. Figures of release 1.3 come from run r19
+(runs/r19_release13/record.rst), built by `make final` and `make eco_final` from a
+clean `build/` at commit fcd0843 and judged at that content.
 
-Release 1.3 (functional ECO 1) is not made. The specification and the interface now
-give one outcome for an arrival and a grant of one full queue in one slot (the arrival
-is dropped), and `eco/` holds the patch, the bench run `full_collision` and the ECO
-stage on release 1.2's routed database. Run r16 (runs/r16_eco1/record.rst, sign-off at
-commit c68bd6a) proved the ECO's logic (`equiv`, `rtl`, `gatesim`, `bench`, `coverage`,
-`mutants` pass, and the new run fails on the frozen RTL), but its whole sign-off gave
-SIGNOFF FAIL: 9,243 nets of the copied cones have no wire, because the incremental
-global router gave guides only to nets changed after `-start_incremental`. No release
-run was made on the ECO's configuration.
+| Release | Database | Whole sign-off | Release run |
+|---|---|---|---|
+| 1.3, functional ECO 1 (this commit's content, tag `v1.3`) | run r19: ECO on release 1.2's routed database | SIGNOFF OPEN, 28 passing, only `ir` open | started, not finished at this commit |
+| 1.2 (commit 0cac9ca, tag `v1.2`) | run r15, repeated stage by stage by run r19 | SIGNOFF OPEN, only `ir` open (r15: 26 passing; r19 with sign-off 1.6d: 28) | SIGNOFF FAIL on `ir` alone (r15) |
+| 1.1 (commit e5b0783, tag `v1.1`) | run r14 | SIGNOFF OPEN (`ir`, `mutants`) | SIGNOFF FAIL |
+| 1.0 (commit c02175c, tag `v1.0`) | run r13 | SIGNOFF FAIL | SIGNOFF FAIL |
 
-Open (all stand in `signoff/pending`):
-- The ECO's layout: `routing`, `lvs`, `parasitics` and `electrical` fail on the
-  unrouted cone nets; `frozen` failed on a `FILLER*` exception that is now removed
-  and was not judged again. Release 1.2 itself still keeps a merged arrival at a full
-  queue, against specification section 5.2.
-- Static IR drop of 10.04% on VDD and 10.77% on VSS against 3%, after three measured
-  attempts. Feed rows inside the outline at most 38.9 um apart are needed, which the
-  integration notes (section 3) ask of the chip plan.
-- Mutant survivors 1, 7 and 94 show at no port; the bars allow for them (the ECO's
-  configuration gives the same three).
-- `flow/vt_swap.tcl` finds cells by database name and so skips every register. The
+Release 1.3 drops an arrival at a full queue (16,383 cells) whatever its bank's
+other reads, where release 1.2 kept it when the bank merged it with the grant
+(specification section 5.2, interface section 6). It is a base-layer ECO on release
+1.2's routed database (the block has no spare cells): 10,423 gates copied for 504
+changed registers, 11,288 cells added, 5,000 removed, 0 moved, 23,772 nets rerouted.
+Sign-off's `frozen` passes with no change to ports, pins, pin order, outline, placement
+or clock tree, `equiv` passes against the patched RTL, and the bench run
+`full_collision` passes on the patched RTL and both ECO netlists (`gatesim`) and was
+recorded failing on the frozen RTL (run r16). Setup at SS +5.9 ps (release 1.2:
++14.0), hold at FF +9.6 ps (+10.3), worst slew 0.3102 ns, power 114.14 mW.
+
+Open (all in `signoff/pending`, or listed here):
+- Static IR drop of 10.08% on VDD and 10.84% on VSS (release 1.2: 10.04% and 10.77%)
+  against 3%. Feed rows inside the outline at most 38.9 um apart are needed
+  (integration notes, section 3).
+- The release run of release 1.3 had not ended when this was written.
+- Mutant survivors 1, 7 and 94 show at no port; the bars allow for them.
+- `flow/vt_swap.tcl` finds cells by database name and so skips registers; the
   `regswap` stage covers the last paths (run r14's record, section 5).
-- Detailed routing of a routed ECO stops with DRT-1231 on scan-enable and scan-input
-  pins of untouched nets (r15 twice, r16 twice). The ECO stage now routes again every
-  net of a register on a changed net and retries; `-min_access_points 2` waits for
-  the next re-implementation.
-- The next re-implementation must place spare cells, since a later metal-only ECO
-  needs them (integration notes, section 10.1).
-- Clock nets get double spacing at the default width, as the double width (0.048 um
-  on M5) is not in M5's width table (run r05's record, section 2).
-- Attempt 1 was not confirmed alone on a routed design (run r09 stopped in hold repair).
-- `scripts/check_floorplan.py` reads flow settings by pattern, so a reformatted line
-  makes it fail rather than pass.
-- The placer's second timing-driven pass crashes (signal 8), so placement makes one
-  and its timing is worse than r10's (run r11's record, sections 1 and 4).
-- The worst slew of release 1.2, 0.3088 ns at SS, is 11 ps inside its limit.
+- DRT-1231 on untouched pins in routed ECOs (r15, r16); `-min_access_points 2`
+  waits for the next re-implementation, which must also place spare cells for a
+  metal-only ECO (integration notes, section 10.1).
+- Clock nets get double spacing at the default width (run r05's record, section 2).
+- Attempt 1 of the grid was not confirmed alone on a routed design (run r09).
+- `scripts/check_floorplan.py` reads flow settings by pattern (a reformatted line
+  fails it rather than passing it).
+- The placer's second timing-driven pass crashes (signal 8), so placement makes one.
+- The worst slew, 0.3102 ns at SS, is 10 ps inside its limit.
+- Run r16's two routing sessions repaired one database differently; not traced.
 
 Closed:
-- One outcome for an arrival and a grant of one full queue, in the specification, the
-  interface, the reference model and the patched RTL and bench, reviewed with a
-  bank-level probe (`doc/design_review.rst`, E1 to E6).
-- Full-size RTL frozen at commit 547154c (29 clock gates, `ITERATIONS` = 5, 4 to 6
-  accepted), and its testbench of twelve runs against the Python reference model.
-- Sign-off's `bench`, `coverage` and `mutants` and the four-state reset check on the
-  gated RTL. The macro models count SRAM clock edges with no access, and the bench
-  fails on any outside reset (`doc/design_review.rst`, T1).
-- Design, clock gate (G1 to G5), closure plan (C1 to C5) and sign-off (T1) review
-  cases, each with its test or run (`doc/design_review.rst`).
-- Flow from RTL to GDS under make, with two routed ECO rounds and register swaps. One
-  `make final` from a clean checkout takes 3 hours 37 minutes on 15 cores, and the
-  whole sign-off 57 minutes (run r15).
-- Setup, hold and slew at every corner in both modes, every project check, and the
-  hand-off views (`doc/handoff.rst`), all on run r15.
-- CI, with the ECO configuration's bench, passed in 11.6 minutes (698 s) in a fresh
-  clone with an empty HOME at commit 29f9354 (runs/runs.rst, section 2.6).
+- One outcome for the full-queue collision in the specification, interface, model,
+  patched RTL and bench, reviewed with a bank-level probe (design review, E1 to E6).
+- Full-size RTL frozen at commit 547154c and its twelve-run testbench against the
+  Python reference model; `bench`, `coverage`, `mutants` and the four-state reset.
+- Flow from RTL to GDS under make: `make final` from a clean checkout took 3 h 38 min
+  on 15 cores (r19), the ECO stage 49 min, the ECO's whole sign-off 56 min.
+- Setup, hold and slew at every corner in both modes, every project check and the
+  hand-off views, for release 1.2 (r15) and release 1.3 (r19).
+- CI passed in a fresh clone with an empty HOME at commit fcd0843 in 15.2 min (912 s),
+  beside run r19's synthesis and placement (runs/runs.rst, section 2.6).
 
 ## Use
 
@@ -126,7 +119,7 @@ make eco           # slew and hold repair, threshold swaps and drive steps on ex
 make split         # buffers on the long nets of near-critical paths, incremental re-route, threshold swaps on a new extraction: 5_split.odb
 make regswap       # SLVT swaps of the registers on the paths within 10 ps, hold kept at FF: 5_regswap.odb
 make final         # 6_final.odb, .def, .v, .gds
-make eco_final     # functional ECO 1 on release 1.2's database: build/inkberry_arb_eco1/6_final.gds (layout not closed)
+make eco_final     # functional ECO 1 (release 1.3) on release 1.2's database: build/inkberry_arb_eco1/6_final.gds
 make eco_bench_frozen  # the patched bench's new run on the frozen RTL, which must fail
 make eco_probe     # bank-level collision probe on the patched and frozen RTL
 make handoff       # abstract LEF, netlist and scan chains, SPEF, Liberty at SS, TT and FF, SDC per mode, read against each other, for both databases
