@@ -208,7 +208,8 @@ to output, hold arcs included.
   database and views (``make handoff`` builds them into
   ``build/inkberry_arb_eco1/handoff``). Its whole sign-off gave SIGNOFF
   OPEN with 28 checks passing and only ``ir`` open (section 8); its
-  release run had not ended when this report was written.
+  release run had not ended when this report was written (record of
+  run r19, section 6).
 
 8 Release 1.3
 =============

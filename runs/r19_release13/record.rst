@@ -194,9 +194,13 @@ Release 1.2's column is run r15's and, equally, this run's rebuild.
 =============
 
 ``signoff run signoff/inkberry_arb_eco1.toml --release -j 4 --out
-build/signoff_eco1_release`` was started beside the whole sign-off and
-had not ended when this record was written; its result is added below
-once it ends. Release 1.2's release run (run r15) gave SIGNOFF FAIL on
+build/signoff_eco1_release`` was started at 10:15 beside the whole
+sign-off, the rebuild's sign-off and ``make eco_project_checks``. At
+10:21 the kernel's out-of-memory killer stopped one of its Python
+processes (12.3 GB resident) with the machine's 48 GiB taken, and the
+run ended without a verdict after ``placement``; it gave no result.
+It was started again alone at 12:08 with ``-j 12``, and had not ended
+when this record was written. Release 1.2's release run (run r15) gave SIGNOFF FAIL on
 ``ir`` alone.
 
 7 Not done
