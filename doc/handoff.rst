@@ -208,8 +208,8 @@ to output, hold arcs included.
   database and views (``make handoff`` builds them into
   ``build/inkberry_arb_eco1/handoff``). Its whole sign-off gave SIGNOFF
   OPEN with 28 checks passing and only ``ir`` open (section 8); its
-  release run had not ended when this report was written (record of
-  run r19, section 6).
+  release run gave SIGNOFF FAIL on ``ir`` alone with 29 checks passing
+  (record of run r19, section 6), so it is not signed off.
 
 8 Release 1.3
 =============

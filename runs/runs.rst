@@ -163,7 +163,7 @@ r14    OPEN (ir, mutants),             FAIL (ir, mutants),             1.1, comm
        26 checks passing               27 checks passing               tag ``v1.1``
 r15    OPEN (ir),                      FAIL (ir),                      1.2, commit 0cac9ca,
        26 checks passing               27 checks passing               tag ``v1.2``
-r19    OPEN (ir), 28 checks passing,   not finished when recorded      1.3 (ECO 1), tag
+r19    OPEN (ir), 28 checks passing,   FAIL (ir), 29 checks passing    1.3 (ECO 1), tag
        ECO configuration; rebuilt                                      ``v1.3``
        release 1.2: OPEN (ir), 28
 =====  ==============================  ==============================  ========================

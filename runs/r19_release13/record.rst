@@ -199,8 +199,16 @@ sign-off, the rebuild's sign-off and ``make eco_project_checks``. At
 10:21 the kernel's out-of-memory killer stopped one of its Python
 processes (12.3 GB resident) with the machine's 48 GiB taken, and the
 run ended without a verdict after ``placement``; it gave no result.
-It was started again alone at 12:08 with ``-j 12``, and had not ended
-when this record was written. Release 1.2's release run (run r15) gave SIGNOFF FAIL on
+It was started again alone at 12:08 with ``-j 12`` and ended in 45
+minutes:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 829 s
+   SIGNOFF FAIL inkberry_arb_eco1 (not signed off): 29 passed; failed: ir; not applicable: antenna, rebuilt, levels, faults
+
+As release 1.2's release run, it fails on ``ir`` alone, so release 1.3
+is not signed off. Release 1.2's release run (run r15) gave SIGNOFF FAIL on
 ``ir`` alone.
 
 7 Not done

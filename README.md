@@ -53,7 +53,7 @@ clean `build/` at commit fcd0843 and judged at that content.
 
 | Release | Database | Whole sign-off | Release run |
 |---|---|---|---|
-| 1.3, functional ECO 1 (this commit's content, tag `v1.3`) | run r19: ECO on release 1.2's routed database | SIGNOFF OPEN, 28 passing, only `ir` open | first attempt stopped by the out-of-memory killer beside other runs; run again, not finished at this commit |
+| 1.3, functional ECO 1 (this commit's content, tag `v1.3`) | run r19: ECO on release 1.2's routed database | SIGNOFF OPEN, 28 passing, only `ir` open | SIGNOFF FAIL on `ir` alone, 29 passing (second attempt; the first was stopped by the out-of-memory killer) |
 | 1.2 (commit 0cac9ca, tag `v1.2`) | run r15, repeated stage by stage by run r19 | SIGNOFF OPEN, only `ir` open (r15: 26 passing; r19 with sign-off 1.6d: 28) | SIGNOFF FAIL on `ir` alone (r15) |
 | 1.1 (commit e5b0783, tag `v1.1`) | run r14 | SIGNOFF OPEN (`ir`, `mutants`) | SIGNOFF FAIL |
 | 1.0 (commit c02175c, tag `v1.0`) | run r13 | SIGNOFF FAIL | SIGNOFF FAIL |
@@ -73,9 +73,6 @@ Open (all in `signoff/pending`, or listed here):
 - Static IR drop of 10.08% on VDD and 10.84% on VSS (release 1.2: 10.04% and 10.77%)
   against 3%. Feed rows inside the outline at most 38.9 um apart are needed
   (integration notes, section 3).
-- The release run of release 1.3: the first was stopped by the out-of-memory killer
-  beside three other runs, the second had not ended when this was written (record
-  of run r19, section 6).
 - Mutant survivors 1, 7 and 94 show at no port; the bars allow for them.
 - `flow/vt_swap.tcl` finds cells by database name and so skips registers; the
   `regswap` stage covers the last paths (run r14's record, section 5).
