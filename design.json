@@ -65,7 +65,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring",
-      "+test=reset_edges",
+      "+test=reset_edges,full_collision",
       "+test=late_grant",
       "+test=mixed_profile,full_queue"
     ]

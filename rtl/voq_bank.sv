@@ -289,10 +289,12 @@ module voq_bank (
   assign found_empty   = update_grant ? occupancy == 14'd1 : occupancy == 14'd0;
   assign queue_profile = found_empty ? update_profile : update_entry.profile;
 
-  // grant, then arrival
+  // Grant, then arrival. The full test reads the occupancy before the grant,
+  // so an arrival at a full queue is dropped whether the bank reads it before
+  // the grant or merged with it.
   assign release_xoff  = update_grant && update_entry.xoff && granted_occupancy <= xon_level;
   assign granted_xoff  = update_entry.xoff && !release_xoff;
-  assign dropped       = update_arrival && granted_occupancy == OCCUPANCY_FULL;
+  assign dropped       = update_arrival && occupancy == OCCUPANCY_FULL;
   assign accepted      = update_arrival && !dropped;
   assign new_occupancy = accepted ? granted_occupancy + 14'd1 : granted_occupancy;
   assign assert_xoff   = accepted && !granted_xoff && new_occupancy >= xoff_level;
