@@ -22,14 +22,6 @@ STAMP_DIR    := $(RESULTS_DIR)/stamps
 # The installed flow's kit, where the extraction rules are read.
 FLOW_HOME ?= /opt/orfs/flow
 
-# Functional ECO 1 (release 1.3) on release 1.2's database
-ECO_DIR     := build/$(DESIGN)_eco1
-ECO_SRC     := build/eco1
-ECO_STAMPS  := $(ECO_DIR)/stamps
-ECO_LOGS    := $(ECO_DIR)/logs
-ECO_REPORTS := $(ECO_DIR)/reports
-ECO_SIGNOFF := signoff/$(DESIGN)_eco1.toml
-
 export PLATFORM_DIR RESULTS_DIR REPORTS_DIR LOG_DIR DESIGN_JSON THREADS FLOW_HOME
 export TMPDIR := /tmp
 
@@ -218,7 +210,7 @@ $(RESULTS_DIR)/6_final.gds: $(STAMP_DIR)/final.stamp
 
 HANDOFF_DIR := $(RESULTS_DIR)/handoff
 
-handoff: $(STAMP_DIR)/handoff_check.stamp eco_handoff
+handoff: $(STAMP_DIR)/handoff_check.stamp
 
 $(STAMP_DIR)/handoff.stamp: $(RESULTS_DIR)/6_final.gds FORCE
 	$(call stamp,$(RESULTS_DIR)/6_final.odb flow/handoff.tcl constraints/func.sdc constraints/shift.sdc $(PLATFORM))
@@ -246,22 +238,20 @@ $(STAMP_DIR)/handoff_check.stamp: $(HANDOFF_DIR)/inkberry_arb_ff.lib $(HANDOFF_D
 # Sign-off
 # ----------------------------------------------------------------------
 
-# The whole sign-off runs of release 1.2 and of the ECO built on it, each
-# with the project's own checks of what it does not measure. Every part
-# runs even when an earlier one fails, and the target fails if any did.
+# The whole sign-off run, with the project's own checks of what it does
+# not measure. Every part runs even when an earlier one fails, and the
+# target fails if any did.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv;
 # SIGNOFF_JOBS sets the cores each uses.
 SIGNOFF_DIR   := build/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 12
 
-signoff: $(RESULTS_DIR)/6_final.gds $(ECO_DIR)/6_final.gds
-	@mkdir -p $(LOG_DIR) $(ECO_LOGS)
+signoff: $(RESULTS_DIR)/6_final.gds
+	@mkdir -p $(LOG_DIR)
 	@status=0; \
 	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory project_checks || status=1; \
-	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)_eco1 2>&1 | tee $(ECO_LOGS)/signoff.log || status=1; \
-	$(MAKE) --no-print-directory eco_project_checks || status=1; \
 	exit $$status
 
 project_checks: $(RESULTS_DIR)/6_final.gds
@@ -321,8 +311,6 @@ ci: ci_signoff ci_flow
 ci_signoff:
 	@mkdir -p build
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci 2>&1 | tee build/signoff-ci.log
-	$(MAKE) --no-print-directory eco_src
-	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out build/signoff-ci-eco1 2>&1 | tee build/signoff-ci-eco1.log
 	python3 model/check_model.py
 	scripts/selftest.sh
 
@@ -344,164 +332,3 @@ model:
 
 clean:
 	rm -rf $(RESULTS_DIR) $(PLATFORM_DIR)
-
-# ----------------------------------------------------------------------
-# Functional ECO 1 (release 1.3)
-# ----------------------------------------------------------------------
-
-# The patch applies to a copy of the frozen RTL and testbench. The ECO
-# stages start from release 1.2's routed database and leave it as it is.
-
-# The patch changes one module, voq_bank, with eight instances.
-ECO_MODULE    := voq_bank
-ECO_SCOPE     := bank\[[0-7]\]\.u_voq_bank\.
-ECO_INSTANCES := 8
-
-ECO_ENV = RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_REPORTS) LOG_DIR=$(ECO_LOGS)
-
-define eco_run
-	@mkdir -p $(ECO_LOGS)
-	@echo "$(2): $(1)"
-	@$(1) > $(ECO_LOGS)/$(2).log 2>&1 || { tail -n 40 $(ECO_LOGS)/$(2).log; echo "$(2) failed, see $(ECO_LOGS)/$(2).log"; exit 1; }
-endef
-
-.PHONY: eco_src eco_synth eco1 eco_final eco_handoff eco_project_checks eco_bench_frozen eco_probe eco_picture
-
-eco_src:   $(ECO_SRC)/patched
-eco_synth: $(ECO_DIR)/1_synth.v
-eco1:      $(ECO_DIR)/6_1_eco_route.odb
-eco_final: $(ECO_DIR)/6_final.gds
-
-$(ECO_STAMPS)/src.stamp: FORCE
-	$(call stamp,eco/eco1.patch $(RTL_FILES) tb/*.sv tb/macros/*.sv)
-
-$(ECO_SRC)/patched: $(ECO_STAMPS)/src.stamp
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < eco/eco1.patch
-	cd $(ECO_SRC) && sha256sum rtl/* tb/*.sv > patched
-
-$(ECO_STAMPS)/synth.stamp: $(ECO_SRC)/patched $(PLATFORM) FORCE
-	$(call stamp,eco/design.json $(ECO_SRC)/patched flow/synth.tcl flow/synth_stat.py $(PLATFORM))
-
-$(ECO_DIR)/1_synth.v: $(ECO_STAMPS)/synth.stamp
-	$(call eco_run,env $(ECO_ENV) DESIGN_JSON=eco/design.json yosys -c flow/synth.tcl,1_synth)
-
-# Registers whose next state the patch changes, by induction on the
-# module's RTL before and after, and their fan-in cones in the new netlist
-$(ECO_STAMPS)/cones.stamp: $(ECO_DIR)/1_synth.v FORCE
-	$(call stamp,$< $(ECO_SRC)/patched eco/changed.tcl eco/cones.py $(PLATFORM))
-
-$(ECO_DIR)/cones.tcl: $(ECO_STAMPS)/cones.stamp
-	$(call eco_run,env ECO_MODULE=$(ECO_MODULE) ECO_FROZEN=rtl ECO_PATCHED=$(ECO_SRC)/rtl \
-	    ECO_STATUS=$(ECO_REPORTS)/changed.txt yosys -c eco/changed.tcl,6_0_changed)
-	$(call eco_run,python3 eco/cones.py --netlist $(ECO_DIR)/1_synth.v --status $(ECO_REPORTS)/changed.txt \
-	    --scope '$(ECO_SCOPE)' --instances $(ECO_INSTANCES) --lef $(PLATFORM_DIR)/lef/*.lef --out $@,6_0_cones)
-	@tail -n 1 $(ECO_LOGS)/6_0_cones.log
-
-# The cones go into the routed database, placed and routed incrementally,
-# then the new layout is extracted and closed with threshold swaps.
-$(ECO_STAMPS)/eco1.stamp: $(ECO_DIR)/cones.tcl $(RESULTS_DIR)/6_final.gds FORCE
-	$(call stamp,$< $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/5_split.spef eco/eco1.tcl flow/libraries.tcl \
-	    flow/layer_rc.tcl flow/timing_summary.tcl constraints/func.sdc $(PLATFORM), ROUTE_THREADS=$(ROUTE_THREADS))
-
-$(ECO_DIR)/6_1_eco_route.odb: $(ECO_STAMPS)/eco1.stamp
-	$(call eco_run,env $(ECO_ENV) BASE_DIR=$(RESULTS_DIR) ECO_PLAN=$(ECO_DIR)/cones.tcl ECO_STEP=edit \
-	    openroad -exit -no_splash eco/eco1.tcl,eco1_edit)
-	$(call eco_run,env $(ECO_ENV) BASE_DIR=$(RESULTS_DIR) ECO_STEP=route \
-	    openroad -exit -no_splash -threads $(ROUTE_THREADS) eco/eco1.tcl,eco1_route)
-
-$(ECO_STAMPS)/close.stamp: $(ECO_DIR)/6_1_eco_route.odb FORCE
-	$(call stamp,$< eco/eco1_close.tcl flow/eco.tcl flow/vt_swap.tcl flow/libraries.tcl flow/timing_summary.tcl \
-	    flow/stream_gds.py constraints/func.sdc $(PLATFORM))
-
-$(ECO_DIR)/6_final.gds: $(ECO_STAMPS)/close.stamp
-	$(call eco_run,env $(ECO_ENV) ECO_STEP=extract ECO_ODB=6_1_eco_route.odb ECO_SPEF=6_1_eco.spef \
-	    openroad -exit -no_splash flow/eco.tcl,eco1_extract)
-	$(call eco_run,env $(ECO_ENV) BASE_DIR=$(RESULTS_DIR) openroad -exit -no_splash -threads $(THREADS) eco/eco1_close.tcl,eco1_close)
-	$(call eco_run,$(PYTHON_EXE) flow/stream_gds.py $(ECO_DIR)/6_final.def $@ \
-	    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --cells $(PLATFORM_DIR)/gds/*.gds --empty 'fake*',eco1_gds)
-	@cat $(ECO_REPORTS)/eco1_summary.txt
-	@python3 eco/removed_toml.py $(ECO_REPORTS)/eco1_removed.txt $(ECO_REPORTS)/eco1_moved.txt $(ECO_DIR)/removed.toml
-	@cmp -s $(ECO_DIR)/removed.toml signoff/$(DESIGN)_eco1_removed.toml || \
-	    echo "note: the committed frozen-check exceptions differ from this run's ($(ECO_DIR)/removed.toml)"
-
-# Hand-off views of the ECO's database, as for the release
-ECO_HANDOFF := $(ECO_DIR)/handoff
-
-eco_handoff: $(ECO_STAMPS)/handoff_check.stamp
-
-$(ECO_STAMPS)/handoff.stamp: $(ECO_DIR)/6_final.gds FORCE
-	$(call stamp,$(ECO_DIR)/6_final.odb flow/handoff.tcl constraints/func.sdc constraints/shift.sdc $(PLATFORM))
-
-$(ECO_HANDOFF)/inkberry_arb.spef: $(ECO_STAMPS)/handoff.stamp
-	@mkdir -p $(ECO_REPORTS)
-	cp $(REPORTS_DIR)/scan_chains.txt $(ECO_REPORTS)/scan_chains.txt
-	$(call eco_run,env $(ECO_ENV) HANDOFF_STEP=extract $(OPENROAD) flow/handoff.tcl,7_extract)
-
-$(ECO_HANDOFF)/inkberry_arb_%.lib: $(ECO_HANDOFF)/inkberry_arb.spef
-	$(call eco_run,env $(ECO_ENV) HANDOFF_STEP=liberty HANDOFF_CORNER=$* $(OPENROAD) flow/handoff.tcl,7_liberty_$*)
-
-$(ECO_HANDOFF)/inkberry_arb_ff.lib: $(ECO_HANDOFF)/inkberry_arb_ss.lib $(ECO_HANDOFF)/inkberry_arb_tt.lib
-
-$(ECO_HANDOFF)/inkberry_arb_%.sdc: $(ECO_HANDOFF)/inkberry_arb.spef
-	$(call eco_run,env $(ECO_ENV) HANDOFF_STEP=sdc HANDOFF_MODE=$* $(OPENROAD) flow/handoff.tcl,7_sdc_$*)
-
-$(ECO_STAMPS)/handoff_check.stamp: $(ECO_HANDOFF)/inkberry_arb_ff.lib $(ECO_HANDOFF)/inkberry_arb_func.sdc \
-        $(ECO_HANDOFF)/inkberry_arb_shift.sdc scripts/check_views.py
-	@mkdir -p $(ECO_LOGS) $(@D)
-	$(PYTHON_EXE) scripts/check_views.py $(ECO_HANDOFF) $(ECO_DIR)/6_final.def | tee $(ECO_LOGS)/7_check_views.log
-	@cp $(ECO_LOGS)/7_check_views.log $@
-
-# The project's own checks of the ECO's layout and of the patched RTL
-eco_project_checks: $(ECO_DIR)/6_final.gds
-	@mkdir -p $(ECO_LOGS)
-	@status=0; \
-	DESIGN_JSON=eco/design.json scripts/xcheck.sh 2>&1 | tee $(ECO_LOGS)/xcheck.log || status=1; \
-	scripts/scan_shift.sh $(ECO_DIR)/6_final.v 2>&1 | tee $(ECO_LOGS)/scan_shift.log || status=1; \
-	openroad -python -exit -no_splash scripts/check_layout.py $(ECO_DIR)/6_final.odb 2>&1 \
-	    | tee $(ECO_LOGS)/check_layout.log || status=1; \
-	$(PYTHON_EXE) scripts/check_gds.py $(ECO_DIR)/6_final.gds 2>&1 | tee $(ECO_LOGS)/check_gds.log || status=1; \
-	ODB=$(ECO_DIR)/6_final.odb SPEF=$(SIGNOFF_DIR)_eco1/parasitics/SS.spef openroad -exit -no_splash \
-	    scripts/clock_report.tcl 2>&1 | tee $(ECO_LOGS)/clock_report.log || status=1; \
-	exit $$status
-
-# The patched testbench's new run on the frozen RTL, which must fail: a
-# run-time configuration names the frozen sources beside the new bench.
-eco_bench_frozen: $(ECO_SRC)/patched
-	@mkdir -p $(ECO_LOGS)
-	python3 -c 'import json, sys; design = json.load(open("eco/design.json")); \
-	    design["files"] = [path.replace("build/eco1/", "") for path in design["files"]]; \
-	    design["bench"]["plusargs"] = ["+test=reset_edges,full_collision"]; \
-	    json.dump(design, open(sys.argv[1], "w"), indent=2)' $(ECO_SRC)/frozen_rtl.json
-	printf 'include = ["signoff/$(DESIGN).limits.toml", "signoff/$(DESIGN)_setup.toml"]\ndesign  = "$(ECO_SRC)/frozen_rtl.json"\n' \
-	    > $(ECO_SRC)/frozen_rtl.toml
-	-signoff run $(ECO_SRC)/frozen_rtl.toml --only bench --out build/signoff-eco-frozen-rtl 2>&1 \
-	    | tee $(ECO_LOGS)/bench_frozen_rtl.log
-	@grep -q '^FAIL  bench' $(ECO_LOGS)/bench_frozen_rtl.log || \
-	    { echo "eco_bench_frozen: the bench did not fail on the frozen RTL"; exit 1; }
-	@grep -h 'ERROR' build/signoff-eco-frozen-rtl/bench/run.*.log | head -n 8
-	@echo "eco_bench_frozen: the new run fails on the frozen RTL, as it must"
-
-# Bank-level probe of the collision in every order, on the patched RTL
-# and, where it must report errors, on the frozen RTL
-eco_probe: $(ECO_SRC)/patched
-	@mkdir -p $(ECO_LOGS)
-	@for side in patched frozen; do \
-	    source=$(ECO_SRC)/rtl; [ $$side = frozen ] && source=rtl; \
-	    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module bank_probe \
-	        --Mdir $(ECO_DIR)/probe_$$side -o probe eco/bank_probe.sv $$source/voq_bank.sv $$source/voq_ram.sv \
-	        rtl/clock_gate.sv tb/macros/clock_check_pkg.sv tb/macros/fakeregfile_128x64.sv \
-	        > $(ECO_LOGS)/probe_build_$$side.log 2>&1 || { tail -n 20 $(ECO_LOGS)/probe_build_$$side.log; exit 1; }; \
-	    $(ECO_DIR)/probe_$$side/probe > $(ECO_LOGS)/probe_$$side.log 2>&1; \
-	    echo "$$side RTL: $$(grep '^cases' $(ECO_LOGS)/probe_$$side.log)"; \
-	done; \
-	grep -q '^cases [1-9][0-9]* errors 0$$' $(ECO_LOGS)/probe_patched.log && \
-	grep -q '^cases [1-9][0-9]* errors [1-9]' $(ECO_LOGS)/probe_frozen.log
-
-# Placement picture of the ECO: added cells red, removed gates blue
-eco_picture: $(ECO_DIR)/6_final.gds
-	$(call eco_run,openroad -python -exit -no_splash eco/eco1_picture.py $(RESULTS_DIR)/6_final.odb \
-	    $(ECO_DIR)/6_final.odb $(ECO_REPORTS)/eco1_cells.png,eco1_picture)
-	@grep '^eco1_picture' $(ECO_LOGS)/eco1_picture.log
