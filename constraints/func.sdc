@@ -133,9 +133,12 @@ set_max_delay 1176 -ignore_clock_latency -from $ring_request -to [get_clocks cor
 # No hold check between asynchronous clocks
 set_false_path -hold -from $ring_request -to [get_clocks core_clk]
 
-# Core to ring. Read data and error flag are held while the acknowledge is
-# high and sampled after the ring synchronizer has seen it. The core busy
-# level enters a synchronizer of its own. Bound every path to one core period.
+# Core to ring. The read data changes only when the core takes an access,
+# and the error flag only in an edge of the acknowledge. The ring node reads
+# both after its synchronizer has seen the acknowledge fall, at least one
+# ring period after either changed. The core busy level enters a
+# synchronizer of its own and only ends an access that the core never took.
+# Bound every path to one core period.
 set_max_delay 1176 -ignore_clock_latency -from $core_response -to [get_clocks ring_clk]
 # No hold check between asynchronous clocks
 set_false_path -hold -from $core_response -to [get_clocks ring_clk]

@@ -124,8 +124,9 @@ set_max_delay 1176 -ignore_clock_latency -from $ring_request -to [get_clocks cor
 # No hold check between asynchronous clocks
 set_false_path -hold -from $ring_request -to [get_clocks core_clk]
 
-# Core to ring. Read data and error flag are held while the acknowledge is
-# high, and the core busy level is synchronized alone. One core period.
+# Core to ring. Read data and error flag change only with an edge of the
+# acknowledge and are read after its synchronizer, and the core busy level
+# is synchronized alone. One core period.
 set_max_delay 1176 -ignore_clock_latency -from $core_response -to [get_clocks ring_clk]
 # No hold check between asynchronous clocks
 set_false_path -hold -from $core_response -to [get_clocks ring_clk]

@@ -314,6 +314,10 @@ after a ring reset              the master starts with a header
 
 A header followed directly by another header starts no access, and a
 frame cut by a reset anywhere on the ring is lost and must be sent again.
+The block may have carried out a cut frame, so it may see that frame
+twice. Every write acts the same the second time but a counter clear,
+which clears again, and ``CAL_SWAP`` names the copy to make active, so a
+second delivery changes nothing (Interface document, section 5.2).
 
 7 Scan
 ======

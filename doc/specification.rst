@@ -51,7 +51,7 @@ shift         .                           scan shift at 100 MHz, ``scan_en`` = 1
 
 The two clocks are asynchronous. Each crossing uses the ``sync_2ff``
 wrapper or a request and acknowledge handshake whose data is held stable
-while the request is high. Crossing paths are bounded by a maximum delay
+while the receiving side may read it (section 9). Crossing paths are bounded by a maximum delay
 of one core period, with no hold check.
 
 Each reset enters a ``reset_sync`` wrapper in its own domain. The wrapper
@@ -374,12 +374,25 @@ passed on without starting an access.
 
 A register access crosses to the core through a four-phase handshake:
 the ring side holds address, data and direction stable and raises the
-request, the core side carries out the access once, holds the read data
-and raises the acknowledge, and both are withdrawn in turn. The request,
-the acknowledge and the core-in-reset level each pass through
-``sync_2ff``. The core side takes a request only after it has seen the
-request low once since its reset, so an access is never repeated after a
-core reset.
+request, the core side carries out the access once, loads the read data
+and error flag and raises the acknowledge, and both are withdrawn in
+turn. The request, the acknowledge and the core-in-reset level each pass
+through ``sync_2ff``. The core side takes a request only after it has
+seen the request low once since its reset, so an access is never
+repeated after a core reset.
+
+The ring side reads the outcome of an access only after it has seen the
+acknowledge fall, and never from the core-in-reset level when the core
+took the request. The core side changes the read data only when it takes
+an access, and the error flag only in an edge of the acknowledge. A core
+reset with the acknowledge high drops the acknowledge and sets the error
+flag in the same edge, so the outcome does not depend on the order in
+which the two synchronizers show the reset. The core-in-reset level ends
+in error an access that the core never took, and refuses new ones.
+
+A swap request carries the copy that is to become active. The calendar
+keeps it pending only while that copy is not the one being read, so a
+request delivered twice acts as once.
 
 10 Physical plan
 ================

@@ -196,7 +196,7 @@ def traffic_run(iterations, budget, seed, slots=800):
         for word in rng.sample(range(6), 6):
             model.write(CAL_DATA + word, (bits >> (32 * word)) & 0xFFFFFFFF)
         model.write(CAL_COMMIT, 0)
-    model.write(CAL_SWAP, 1)
+    model.write(CAL_SWAP, 3)
 
     load = rng.uniform(0.6, 1.0)
     hot = rng.sample(range(PORTS), 4)

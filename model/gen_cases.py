@@ -352,7 +352,8 @@ def calendar_case():
         rng.shuffle(order)
         return calendar_writes(index, entries[index], order)
 
-    setup = [(CAL_SWAP, 1), (MARKER, 0)]
+    # CAL_SWAP bit 1 names the copy to make active: copy 1, then copy 0
+    setup = [(CAL_SWAP, 3), (MARKER, 0)]
     setup += scrambled(255) + scrambled(0) + [(MARKER, 0)]
     setup += scrambled(1) + scrambled(2) + [(CAL_SWAP, 1)]
     wrap = 3 * SLOT_INDICES
@@ -422,7 +423,7 @@ def freeze_setup():
              if (bits >> (32 * word)) & 0xFFFFFFFF]
     for index in range(FREEZE_INDEX, FREEZE_INDEX + FREEZE_SLOTS):
         setup += [(CAL_INDEX, index), (CAL_COMMIT, 0)]
-    return setup + [(CAL_SWAP, 1), (MARKER, 0)]
+    return setup + [(CAL_SWAP, 3), (MARKER, 0)]
 
 
 def chain_case(name, depth, seed, tries=50):

@@ -175,7 +175,9 @@ class Arbiter:
         elif address == CAL_COMMIT:
             self.calendar[1 - self.active_copy][self.cal_index] = self.staged_entry()
         elif address == CAL_SWAP:
-            if data & 1:
+            # [1] names the copy to make active; a request for the active
+            # copy, or for the one already pending, changes nothing
+            if data & 1 and (data >> 1 & 1) != self.active_copy:
                 self.swap_pending = 1
         elif address == CONFLICT_COUNT:
             self.conflict_count = 0

@@ -14,6 +14,7 @@ module calendar (
   input  logic [7:0]    commit_index,
   input  logic [191:0]  commit_data,
   input  logic          swap_request,
+  input  logic          swap_copy,
   output logic          swap_pending,
   output logic          active_copy,
   output logic [31:0]   reserved_output,
@@ -43,8 +44,11 @@ module calendar (
   // The entry of the next slot is read in phase 8, so that it is resolved
   // and registered by edge 0. The flip happens at the edge that issues the
   // slot 0 read, in slot 255, and that read and any commit in the same
-  // cycle already use the new roles. A request that arrives in that cycle
-  // waits for the next wrap.
+  // cycle already use the new roles. A request names the copy that is to
+  // become active; it is pending only while that copy is not the one being
+  // read, so a request for the active or already pending copy changes
+  // nothing, and one that arrives in the cycle of the flip is judged
+  // against the new roles and waits for the next wrap if it still differs.
   assign slot_read = running && (phase == 4'd8);
   assign swap      = slot_read && (next_slot_index == 8'd0) && swap_pending;
   assign read_copy = active_copy ^ swap;
@@ -55,7 +59,7 @@ module calendar (
       swap_pending <= 1'b0;
     end else begin
       active_copy  <= read_copy;
-      swap_pending <= swap_request || (swap_pending && !swap);
+      swap_pending <= (swap_request && swap_copy != read_copy) || (swap_pending && !swap);
     end
 
   // ----------------------------------------------------------------------

@@ -122,6 +122,7 @@ module inkberry_arb #(
   logic [7:0]    cal_index;
   logic [191:0]  cal_data;
   logic          cal_swap_request;
+  logic          cal_swap_copy;
   logic          swap_pending;
   logic          active_copy;
   logic          global_xoff;
@@ -171,6 +172,7 @@ module inkberry_arb #(
     .cal_index          (cal_index),
     .cal_data           (cal_data),
     .cal_swap_request   (cal_swap_request),
+    .cal_swap_copy      (cal_swap_copy),
     .init_done          (running),
     .swap_pending       (swap_pending),
     .active_copy        (active_copy),
@@ -208,6 +210,7 @@ module inkberry_arb #(
     .commit_index       (cal_index),
     .commit_data        (cal_data),
     .swap_request       (cal_swap_request),
+    .swap_copy          (cal_swap_copy),
     .swap_pending       (swap_pending),
     .active_copy        (active_copy),
     .reserved_output    (reserved_output),

@@ -23,6 +23,7 @@ module reg_file (
   output logic [7:0]    cal_index,
   output logic [191:0]  cal_data,
   output logic          cal_swap_request,
+  output logic          cal_swap_copy,
   input  logic          init_done,
   input  logic          swap_pending,
   input  logic          active_copy,
@@ -196,11 +197,22 @@ module reg_file (
   assign write_enable = take && request_write && !refused;
 
   // Acknowledge
+  // The ring node sees the acknowledge through a synchronizer and reads the
+  // data word and the error flag beside it without one, so neither may
+  // change while it could be reading them:
+  // - the data word is loaded when an access is taken, with the
+  //   acknowledge's rise, and nothing else changes it, a core reset included;
+  // - the error flag is loaded when an access is taken, and set by a core
+  //   reset that finds the acknowledge high, in the edge that drops it.
+  // The ring node reads both once it has seen the acknowledge fall again,
+  // so an access that a core reset ends before its acknowledge has fallen
+  // ends in error whatever else the ring node has seen by then.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      acknowledge       <= 1'b0;
-      acknowledge_data  <= 32'd0;
-      acknowledge_error <= 1'b0;
+      acknowledge <= 1'b0;
+      if (acknowledge) begin
+        acknowledge_error <= 1'b1;
+      end
     end else if (take) begin
       acknowledge       <= 1'b1;
       acknowledge_error <= refused;
@@ -273,13 +285,20 @@ module reg_file (
   end
 
   // Calendar pulses
+  // A swap request names the copy that is to become active, so a request
+  // delivered twice acts as once: the calendar ignores one for the copy that
+  // is active or already pending.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cal_commit       <= 1'b0;
       cal_swap_request <= 1'b0;
+      cal_swap_copy    <= 1'b0;
     end else begin
       cal_commit       <= write_enable && address == ADDRESS_CAL_COMMIT;
       cal_swap_request <= write_enable && address == ADDRESS_CAL_SWAP && request_data[0];
+      if (write_enable && address == ADDRESS_CAL_SWAP) begin
+        cal_swap_copy <= request_data[1];
+      end
     end
   end
 

@@ -163,6 +163,8 @@ module ring_node (
   // Request handshake
   // Address, data and direction are loaded with the request and held until the
   // acknowledge is seen, so the core may sample them at any time while it is high.
+  // The outcome of an access is taken from the synchronized acknowledge alone,
+  // and the core busy level only ends an access that the core never took.
   logic access_error;
 
   always_ff @(posedge clk) begin
@@ -191,28 +193,33 @@ module ring_node (
           end
         end
 
+        // A core that enters reset before taking the request never
+        // acknowledges it, so the core busy level ends the access in error.
+        // A core reset after the request was taken drops the acknowledge and
+        // sets its error flag, so whichever of the two levels is seen first,
+        // the access ends in error.
         ACCESS_REQUEST: begin
           if (core_busy_seen) begin
             state        <= ACCESS_RELEASE;
             request      <= 1'b0;
             access_error <= 1'b1;
           end else if (acknowledge_seen) begin
-            state        <= ACCESS_RELEASE;
-            request      <= 1'b0;
-            access_error <= acknowledge_error;
-            if (!request_write && !acknowledge_error) begin
-              read_data <= acknowledge_data;
-            end
+            state   <= ACCESS_RELEASE;
+            request <= 1'b0;
           end
         end
 
+        // The outcome is read once the acknowledge is seen low: the register
+        // file changes its error flag only with an edge of the acknowledge
+        // and its data word only when it takes an access, which needs a new
+        // request, so both are steady here.
         ACCESS_RELEASE: begin
-          if (core_busy_seen) begin
-            access_error <= 1'b1;
-          end
           if (!acknowledge_seen) begin
             state        <= ACCESS_IDLE;
-            status_error <= access_error || core_busy_seen;
+            status_error <= access_error || acknowledge_error;
+            if (!request_write && !access_error && !acknowledge_error) begin
+              read_data <= acknowledge_data;
+            end
           end
         end
 

@@ -148,8 +148,10 @@ modes  = ["func"]
 reason = "asynchronous reset inputs, each released through its own reset_sync"
 
 # The ring's register access is a four-phase handshake: the request and the
-# acknowledge are levels, each through a sync_2ff, and the data they carry
-# is held from one edge of its level to the other.
+# acknowledge are levels, each through a sync_2ff. The request's data is
+# held from one edge of the request to the other, and the acknowledge's
+# data from its rise, or from the fall that a core reset forces, until the
+# next access is taken.
 [[crossing]]
 scheme = "synchroniser"
 from   = ["core_busy_reg", "u_reg_file.acknowledge_reg", "u_ring_node.request_reg"]
@@ -158,7 +160,7 @@ reason = "levels of the ring access handshake and the core busy level, each into
 [[crossing]]
 scheme = "qualified"
 from   = ["u_reg_file.acknowledge_data[*]_reg", "u_reg_file.acknowledge_error_reg"]
-reason = "held by the register file while acknowledge is high; the ring node loads them only when the synchronized acknowledge is seen"
+reason = "the register file changes the data only when it takes an access and the error flag only in an edge of acknowledge, and the ring node loads both only after its synchronized acknowledge has fallen"
 
 [[crossing]]
 scheme = "qualified"
