@@ -101,7 +101,9 @@ XOFF message          ``xoff_valid[i]`` high for one cycle per message, at most 
                       message per input and cycle, within 20 cycles of the edge
                       that sampled the arrival or loaded the grant that caused it
 global XOFF           ``xoff_data[8*i+6]`` is a level, the same on every link and
-                      valid in every cycle
+                      valid in every cycle, and follows the total within 20 cycles
+                      of the edge that sampled the arrival or loaded the grant that
+                      changed it
 ====================  ==============================================================
 
 The order of grants within a slot is free. Every pair granted from the
@@ -182,7 +184,8 @@ times (5 as built). Output ``j`` keeps a grant pointer ``g[j]`` and input
 
 Pointers move only in the first iteration, and only for accepts that
 stand. When ``CTRL.match_enable`` is 0 no pair is granted, calendar
-pairs included, and no pointer moves.
+pairs included, and no pointer moves. The value of ``match_enable`` in
+cycle 0 of a slot applies to the whole slot.
 
 3.5 Read budget
 ---------------
@@ -235,8 +238,11 @@ order between two queues of one input is free.
 
 The total occupancy of all queues is compared with ``GLOBAL_XOFF`` and
 ``GLOBAL_XON``. The global bit rises when the total reaches the XOFF level
-and falls when it returns to the XON level or below. It is 1 during core
-reset and initialization.
+and falls when it returns to the XON level or below. The comparison is
+made in every cycle, so a changed level acts without a change of the
+total. Where the total is at or above ``GLOBAL_XOFF`` and at or below
+``GLOBAL_XON``, the bit is 1. It is 1 during core reset and
+initialization.
 
 4.3 Round trip
 --------------
@@ -290,28 +296,35 @@ write      starts a write of the data word if no access is open and the core
 read       starts a read if it can, as for a write, else sets ``not_taken``;
            the data word passes unchanged
 fetch      sets ``busy`` and ``error`` from the node's status and replaces the
-           data word with the data of the last read that completed
+           data word with the data of the last read that completed; after a
+           read that ended in error, the data word is free
 no op      passes the frame unchanged but for ``hop``
 =========  ====================================================================
 
 An access is open from the frame that starts it until the core's
 acknowledge has been seen and withdrawn, at least 5 and at most 10
-``ring_clk`` cycles. A frame to this node that arrives while an access is
-open comes back with ``not_taken`` set, and the ring master sends it
+``ring_clk`` cycles. A write or read frame to this node that arrives while
+an access is open comes back with ``not_taken`` set, and the ring master sends it
 again. An access that follows the previous one by 10 ring cycles or more,
 header to header, is always taken, so this is the minimum spacing for one
 node. Read data is collected by a fetch frame sent after the read has
 closed.
 
 An access ends in error when its address is unmapped, when it writes a
-read-only register, or when the core enters reset while it is open. A
-write that ended in error changed nothing.
+read-only register, or when the core enters reset before it has
+withdrawn its acknowledge of the access. A write that ended in error
+changed nothing. An access whose acknowledge the core withdrew before a
+reset was carried out, and a read returns the value from before the
+reset. The node takes the outcome from the core's acknowledge alone, so
+where the core's reset and its acknowledge reach the ring side together,
+the outcome is still the one stated here.
 
 5.2 Registers
 -------------
 
 The registers are 32 bits wide and lie in the core domain. Unlisted bits
-read 0. Counters wrap and are cleared by any write.
+read 0. Counters wrap and are cleared by any write, so a clear sent again
+after a cut frame clears again.
 
 =========  ==================  ======  ==========  ============================================
 Address    Name                Access  Reset       Fields
@@ -329,7 +342,10 @@ Address    Name                Access  Reset       Fields
 0x031+w    CAL_DATA[w]         RW      0           [31:0] bits 32w+31 to 32w of the staged
                                                    entry, w = 0 to 5
 0x037      CAL_COMMIT          WO      .           any write stores the staged entry
-0x038      CAL_SWAP            RW      0           write [0] = 1 to request a swap; reads
+0x038      CAL_SWAP            RW      0           write [0] = 1 to request that copy [1]
+                                                   become active; a request for the active
+                                                   or the pending copy, and a write with
+                                                   [0] = 0, change nothing; reads
                                                    [0] swap_pending, [1] active_copy
 0x040      CONFLICT_COUNT      RW      0           dropped calendar reservations
 0x041      DROP_COUNT          RW      0           arrivals dropped at a full queue
@@ -354,7 +370,11 @@ A calendar entry is 192 bits. Bits ``6j + 5`` to ``6j`` hold output
 entry into the standby copy at ``CAL_INDEX``, and a swap makes the
 standby copy active from the next slot with index 0. A swap request
 written in slots 0 to 254 takes effect at the next slot 0. ``swap_pending``
-reads 1 from the request until the swap. Both copies hold zero after
+reads 1 from the request until the swap. Because a request names the
+copy, a swap frame sent again after a cut frame changes nothing. The
+master sends ``CAL_SWAP`` only after every commit of the new copy has come
+back taken, and commits only while no swap is pending, so a commit sent
+again stores the same entry in the same copy. Both copies hold zero after
 initialization, so no slot is reserved until a committed copy is
 swapped in.
 
@@ -400,6 +420,12 @@ a commit while the swap takes effect           a commit that completes before ed
                                                ones write the new standby copy
 a swap request written in slot 255             takes effect at this wrap or the next; the
                                                choice is free, and ``swap_pending`` shows it
+one swap frame delivered twice, as when it is  acts as once, because the request names the
+sent again after a cut                         copy (5.2)
+a core reset during an open access             the access ends in error unless the core had
+                                               withdrawn its acknowledge before the reset
+                                               (5.1), in whatever order the ring side sees
+                                               the reset and the acknowledge
 a register write and the same register's       the write wins and the counter restarts from 0
 counter event in one cycle
 XOFF and XON messages of different queues      order free; each queue's messages in order
@@ -413,6 +439,7 @@ of one input
 in its own domain, and both its assertion and its release take effect on
 a clock edge. Edges of a domain are counted here from the first rising
 edge of its clock that samples the reset input at its new level (edge 1).
+Cycle n is the cycle that edge n starts.
 
 ==================  ==========================================================
 Reset input         Effect
@@ -447,8 +474,9 @@ and XON, and drops or announces again the cells it holds. The first
 arrival to a queue after that sets its head sequence number.
 
 The ring side keeps its state. It sees the core in reset from edge 3
-until initialization ends, ends an open access with error
-status, and marks new accesses ``not_taken``. An access is not repeated
+until initialization ends, ends an open access in error unless the core
+had already withdrawn its acknowledge (5.1), and marks new accesses
+``not_taken``. An access is not repeated
 after the core returns: the core takes a request only after it has seen
 the request withdrawn once since its reset.
 
@@ -468,8 +496,9 @@ words until one with ``ring_in_sof`` high arrives at edge 5 or later, and
 from that header on it forwards every word.
 
 The node does not know the core's state until its synchronizers have
-refilled, so a header sampled at edges 1 to 5 after ``ring_rst_n`` rises
-is either dropped or passed on with ``not_taken`` set. From edge 6 on,
+refilled, so a write or read header to this node sampled at edges 1 to 5
+after ``ring_rst_n`` rises is either dropped or passed on with
+``not_taken`` set. From edge 6 on,
 accesses are taken as usual.
 
 8 Scan
