@@ -33,7 +33,7 @@ SHELL       := /bin/bash
 # build/ may be a link into a cache that is not there yet.
 $(shell [ -L build ] && mkdir -p "$$(readlink -f build)")
 
-.PHONY: all platform synth floorplan pdn place cts groute grepair route eco split regswap final handoff signoff project_checks early bench check_floorplan ir_place \
+.PHONY: all platform synth floorplan pdn place cts groute grepair route eco split regswap final handoff signoff project_checks early bench ring_order check_floorplan ir_place \
         ci ci_signoff ci_flow model clean FORCE
 all: final
 
@@ -275,6 +275,11 @@ early: $(RESULTS_DIR)/3_place.odb
 	@mkdir -p $(LOG_DIR)
 	signoff run $(SIGNOFF) --early $< 2>&1 | tee $(LOG_DIR)/early.log
 
+# Ring read outcome across a core reset, with one synchronizer a ring
+# cycle late (tests/ring_order_tb.sv)
+ring_order:
+	scripts/ring_order.sh
+
 bench:
 	@mkdir -p $(LOG_DIR)
 	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff-bench 2>&1 | tee $(LOG_DIR)/bench.log
@@ -313,6 +318,7 @@ ci_signoff:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci 2>&1 | tee build/signoff-ci.log
 	python3 model/check_model.py
 	scripts/selftest.sh
+	scripts/ring_order.sh
 
 ci_flow:
 	$(MAKE) --no-print-directory RESULTS_DIR=$(CI_DIR) $(CI_DIR)/3_ci.odb

@@ -62,8 +62,8 @@
       "+test=budget",
       "+test=matrix",
       "+test=deep",
-      "+test=core_reset",
-      "+test=ring_reset",
+      "+test=core_reset,swap_twice",
+      "+test=ring_reset,swap_ring_reset",
       "+test=ring",
       "+test=reset_edges,full_collision",
       "+test=late_grant",

@@ -236,7 +236,49 @@ E6     a dropped arrival of another profile       minor     none needed: ``MIX_C
        still counts in ``MIX_COUNT``                         the patch                                   queue's own profile
 =====  ==========================================  ========  ==========================================  ===========================================
 
-8 Open
+8 Ring access
+=============
+
+Two faults of the ring access path were found after release 1.3, each
+with a failing input. A ``CAL_SWAP`` frame that a ring reset cuts after
+the node has taken it, or that a later node's reset cuts, is sent again
+and swapped the calendar twice. A core reset during a read could end it
+without error and with data 0, depending on which of the two ring-side
+synchronizers, of the acknowledge and of the core busy level, showed its
+change first. Release 1.4 mends both in the RTL (specification section
+9) and is a new run of the whole flow. The table gives each finding with
+the test that covers it.
+
+=====  ==========================================  ========  ==========================================  ===========================================
+ID     Failing case                                Severity  Fix                                         Test or run
+=====  ==========================================  ========  ==========================================  ===========================================
+A1     ring reset at this node cuts a             serious   ``CAL_SWAP`` names the copy to make         bench ``swap_ring_reset`` (in the run
+       ``CAL_SWAP`` frame after edge 2 has taken             active; a request for the active or         ``ring_reset``), recorded failing on
+       it; the frame sent again after the wrap               pending copy changes nothing                release 1.3's RTL and passing on 1.4's
+       swaps back
+A2     the same frame taken here and cut at a     serious   as A1                                       bench ``swap_twice`` (in the run
+       later node, sent again after the wrap                                                             ``core_reset``), as A1
+A3     core reset during a read: the fetch        serious   the register file changes read data only    ``make ring_order``: 133 reset offsets
+       reports error 0 and data 0 when the busy              when it takes an access and the error       from 0 to 40 ns, each with no path late,
+       level's synchronizer shows the reset a                flag only in an edge of the acknowledge;    the busy level's late and the
+       ring cycle after the acknowledge's                    the node reads both once the acknowledge    acknowledge's late; 0 wrong on 1.4's RTL,
+                                                             has fallen                                  45 wrong on 1.3's (record of run r20)
+A4     other writes delivered twice               minor     none needed: plain registers take the       interface sections 5.2 and 6; a commit
+                                                             same value again, a counter clear clears    sent again stores the same entry under
+                                                             again (stated), and a commit sent again     the master's order rule
+                                                             stores the same entry in the same copy
+A5     other decisions on two synchronized        minor     none needed: a new access is refused        bench ``core_reset`` and ``ring_reset``
+       levels: the start of an access reads the              while the busy level is seen and ends in
+       busy and acknowledge levels                           error when it is seen later, both stated
+                                                             outcomes
+=====  ==========================================  ========  ==========================================  ===========================================
+
+The register file's acknowledge data and error flag now have no reset,
+so they are unknown after power-up until the first access loads them.
+No output reads them before that, and the four-state reset check sees
+no unknown control output.
+
+9 Open
 ======
 
 All findings above are now judged on routed designs (runs r14 and r15).

@@ -438,12 +438,9 @@ module inkberry_arb_tb;
   endfunction
 
   function automatic void shadow_write(bit [9:0] a, logic [31:0] data);
-    if (a >= 128)
+    if (a >= 128 || a == A_CAL_SWAP)
       return;
-    if (a == A_CAL_SWAP) begin
-      if (data[0])
-        sh_known[a] = 1'b0;
-    end else if (a >= A_CONFLICTS && a <= A_MIXED) begin
+    if (a >= A_CONFLICTS && a <= A_MIXED) begin
       sh_val[a]   = 32'h0;
       sh_known[a] = 1'b0;
     end else if (reg_kind(a) == KIND_RW) begin
@@ -453,12 +450,18 @@ module inkberry_arb_tb;
   endfunction
 
   // Counters and the total move with traffic, so the tests check them.
+  // CAL_SWAP follows the calendar model, which case runs do not keep. The
+  // core reads it a slot or two before the frame is resolved, so its bits
+  // are left unchecked near a wrap.
   function automatic void shadow_expect(bit [9:0] a, output logic [31:0] value, output logic [31:0] mask);
     value = 32'h0;
     mask  = 32'h0;
     if (a == A_STATUS) begin
       value = 32'h1;
       mask  = 32'hffff_00f1;
+    end else if (a == A_CAL_SWAP) begin
+      value = {30'd0, cal_active, cal_swap_at >= 0};
+      mask  = (sh_known[a] && !case_run && !swap_near()) ? 32'hffff_ffff : ~reg_mask(a);
     end else if (a == A_TOTAL) begin
       mask = 32'hff00_0000;
     end else if (a >= A_CONFLICTS && a <= A_MIXED) begin
@@ -1553,16 +1556,32 @@ module inkberry_arb_tb;
     shadow_defaults();
   endfunction
 
+  function automatic bit swap_near();
+    return slot_abs % 256 >= 250 || slot_abs % 256 <= 1;
+  endfunction
+
+  // A swap request names the copy to make active. While a swap is pending
+  // every request changes nothing, and otherwise only one for the standby
+  // copy starts a swap. Near a wrap the request may land on either side of
+  // the flip, so the bench stops there only where the two sides differ.
+  function automatic void calendar_request(bit copy);
+    if (cal_swap_at >= 0) begin
+      if (copy == cal_active && swap_near())
+        fail("bench: calendar swap requested too close to the wrap to predict");
+    end else if (copy != cal_active) begin
+      if (swap_near())
+        fail("bench: calendar swap requested too close to the wrap to predict");
+      cal_swap_at = (slot_abs / 256 + 1) * 256;
+    end
+  endfunction
+
   function automatic void calendar_write(bit [9:0] addr, logic [31:0] data);
     if (addr == A_CAL_COMMIT)
       cal_copy[!cal_active][sh_val[A_CAL_INDEX][7:0]] = {sh_val[A_CAL_DATA + 5], sh_val[A_CAL_DATA + 4],
                                                         sh_val[A_CAL_DATA + 3], sh_val[A_CAL_DATA + 2],
                                                         sh_val[A_CAL_DATA + 1], sh_val[A_CAL_DATA]};
-    if (addr == A_CAL_SWAP && data[0]) begin
-      if (slot_abs % 256 >= 250)
-        fail("bench: calendar swap requested too close to the wrap to predict");
-      cal_swap_at = (slot_abs / 256 + 1) * 256;
-    end
+    if (addr == A_CAL_SWAP && data[0] && !case_run)
+      calendar_request(data[1]);
     if (addr == A_CONFLICTS)
       cal_conflicts = 0;
   endfunction
@@ -1843,6 +1862,11 @@ module inkberry_arb_tb;
       fail($sformatf("read of %h ended with error %0d", addr, err));
   endtask
 
+  // Make the standby copy active at the next wrap
+  task automatic request_swap();
+    reg_write(A_CAL_SWAP, {30'd0, !cal_active, 1'b1});
+  endtask
+
   task automatic expect_reg(bit [9:0] addr, logic [31:0] value, string what);
     logic [31:0] data;
     reg_read(addr, data);
@@ -1962,7 +1986,8 @@ module inkberry_arb_tb;
     int          marker;
     int          lowest;
     int          wrap;
-    int          swaps;
+    bit          copy;
+    bit          active;
     bit          pending;
     bit          unsure;
     bit          held;
@@ -1971,7 +1996,7 @@ module inkberry_arb_tb;
 
     marker = 0;
     wrap   = 0;
-    swaps  = 0;
+    copy   = 1'b0;
     unsure = 1'b0;
     held   = 1'b0;
     for (int k = 0; k < c_setups; k++) begin
@@ -1993,13 +2018,14 @@ module inkberry_arb_tb;
           @(posedge core_clk);
       end else begin
         reg_write(addr, c_setup[k][31:0]);
-        // a swap takes effect at the first wrap after the request
+        // A request for the standby copy with no swap pending takes effect
+        // at the first wrap after it, and any other request changes nothing.
         if (addr == A_CAL_SWAP && c_setup[k][0]) begin
           if (slot_abs % 256 >= 254)
             unsure = 1'b1;
-          if ((slot_abs / 256 + 1) * 256 != wrap) begin
+          if (slot_abs >= wrap && c_setup[k][1] != copy) begin
+            copy = c_setup[k][1];
             wrap = (slot_abs / 256 + 1) * 256;
-            swaps++;
           end
         end
       end
@@ -2023,14 +2049,13 @@ module inkberry_arb_tb;
     expect_reg(A_TOTAL, 32'(c_arrivals - int'(c_params[5]) - int'(c_params[6])), "TOTAL_OCCUPANCY at the end");
     xm_final();
     if (!unsure) begin
-      pending = (swaps > 0 && slot_abs < wrap);
-      if (pending)
-        swaps--;
+      pending = (slot_abs < wrap);
+      active  = copy ^ pending;
       reg_read(A_STATUS, data);
-      if (!data[0] || data[1] != pending || data[2] != swaps[0] || data[3] != xoff_data[6])
+      if (!data[0] || data[1] != pending || data[2] != active || data[3] != xoff_data[6])
         fail($sformatf("STATUS reads %h at the end, expected swap_pending %0d, active_copy %0d, global_xoff %0d",
-                       data, pending, swaps[0], xoff_data[6]));
-      expect_reg(A_CAL_SWAP, {30'd0, swaps[0], pending}, "CAL_SWAP at the end");
+                       data, pending, active, xoff_data[6]));
+      expect_reg(A_CAL_SWAP, {30'd0, active, pending}, "CAL_SWAP at the end");
     end
 
     if (c_to > c_from) begin
@@ -2434,7 +2459,7 @@ module inkberry_arb_tb;
       reg_write(A_CAL_INDEX, 32'(x));
       reg_write(A_CAL_COMMIT, 32'h0);
     end
-    reg_write(A_CAL_SWAP, 32'h1);
+    request_swap();
     wrap  = cal_swap_at;
     first = wrap + 10;
     s     = wrap + 18;
@@ -3023,7 +3048,7 @@ module inkberry_arb_tb;
       commit_entry(collide_entry(r), COLLIDE_INDEX[r], COLLIDE_INDEX[r], 1'b0);
     while (slot_abs % 256 >= 245)
       @(posedge core_clk);
-    reg_write(A_CAL_SWAP, 32'h1);
+    request_swap();
     if (cal_swap_at >= tg_last)
       fail("bench: calendar swap after the end of the fill");
     while (slot_abs < tg_last + 3)
@@ -3116,10 +3141,13 @@ module inkberry_arb_tb;
   function automatic logic [31:0] pick_data(bit [9:0] addr);
     logic [31:0] data;
     data = $urandom;
-    if (addr == A_CAL_SWAP)
-      data[0] = 1'b0;
     if (addr == A_GLOBAL_XOFF)
       data[8] = 1'b1;
+
+    // A swap request names the copy that is or will be active, so it
+    // changes nothing on either side of a wrap.
+    if (addr == A_CAL_SWAP)
+      data[1] = cal_active ^ (cal_swap_at >= 0);
     return data;
   endfunction
 
@@ -3237,9 +3265,14 @@ module inkberry_arb_tb;
     end
     while (slot_abs % 256 > 200)
       @(posedge core_clk);
-    reg_write(A_CAL_SWAP, 32'h1);
+    request_swap();
     wrap  = cal_swap_at;
     first = wrap + 120;
+
+    // requests for the pending and the active copy change nothing
+    reg_write(A_CAL_SWAP, {30'd0, !cal_active, 1'b1});
+    reg_write(A_CAL_SWAP, {30'd0, cal_active, 1'b1});
+    expect_reg(A_CAL_SWAP, {30'd0, cal_active, 1'b1}, "CAL_SWAP with a swap pending");
 
     // Before each reserved slot, every input that the calendar holds sends
     // one cell to an output that is free but names that input.
@@ -3328,7 +3361,7 @@ module inkberry_arb_tb;
 
     while (slot_abs % 256 > 200)
       @(posedge core_clk);
-    reg_write(A_CAL_SWAP, 32'h1);
+    request_swap();
     wrap = cal_swap_at;
     sb_mode  = MODE_EXACT;
     tg_mask  = 32'hffff_ffff;
@@ -3437,6 +3470,51 @@ module inkberry_arb_tb;
     ring_calendar();
     ring_staging();
     expect_reg(A_GRANTS, 32'(sb_grants), "GRANT_COUNT after the staged entry");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Calendar swap sent twice
+  // ----------------------------------------------------------------------
+  // A ring master that loses the return of a CAL_SWAP frame sends it again,
+  // here just after the wrap at which the first one took effect. The
+  // request names the copy, so the second one changes nothing and the copy
+  // stays active past the next wrap. With cut set, a ring reset at this
+  // node cuts the first frame after the node has taken it.
+  task automatic swap_sent_twice(bit cut);
+    logic [31:0] request;
+    int          first;
+    int          wrap;
+    watchdog_ns = $realtime + 50000.0;
+    wait_run();
+    tg_on   = 1'b0;
+    request = {30'd0, !cal_active, 1'b1};
+
+    // first request late in the calendar period
+    while (cstate != S_RUN || slot_abs % 256 != (cut ? 243 : 230))
+      @(posedge core_clk);
+    wrap = (slot_abs / 256 + 1) * 256;
+    if (cut) begin
+      // Edge 1 of the ring reset samples the header and edge 2 the data
+      // word, so the node still starts the write.
+      ring_rst_level = 1'b0;
+      ring_frame(8'd0, OP_WRITE, A_CAL_SWAP, request, first);
+      ring_rst_level = 1'b1;
+      ring_idle(1);
+      wait_frame(first);
+      if (fr_nt[first % FRAMES] || !fr_acted[first % FRAMES])
+        fail("CAL_SWAP frame whose data word reached the node at edge 2 of a ring reset was not taken");
+    end else begin
+      reg_write(A_CAL_SWAP, request);
+    end
+
+    // the same frame again just after the wrap
+    while (slot_abs < wrap)
+      @(posedge core_clk);
+    reg_write(A_CAL_SWAP, request);
+    expect_reg(A_CAL_SWAP, {30'd0, request[1], 1'b0}, "CAL_SWAP after the same swap request came again");
+    while (slot_abs < wrap + 260)
+      @(posedge core_clk);
+    expect_reg(A_CAL_SWAP, {30'd0, request[1], 1'b0}, "CAL_SWAP a wrap after the same swap request came again");
   endtask
 
   // ----------------------------------------------------------------------
@@ -3616,6 +3694,10 @@ module inkberry_arb_tb;
         test_core_reset();
       "ring_reset":
         test_ring_reset();
+      "swap_ring_reset":
+        swap_sent_twice(1'b1);
+      "swap_twice":
+        swap_sent_twice(1'b0);
       "ring":
         test_ring();
       "reset_edges":
