@@ -424,37 +424,35 @@ routed run.
 10 Releases and engineering changes
 ===================================
 
-Release 1.2 is the block as first implemented. Release 1.3 is release
-1.2 with functional ECO 1, made on release 1.2's routed database as
-described below (record of run r19): its whole sign-off gives SIGNOFF
-OPEN with only the static drop open, as release 1.2's does. The outline, pins, pin order, supply grid, clock trees and
-the placement of every cell that both share are the same, so a chip plan
-made for release 1.2 will take release 1.3 unchanged.
+Release 1.4 is a new implementation of the whole flow from RTL that
+holds functional ECO 1 of release 1.3 and the ring access changes below
+(record of run r20). It keeps the outline, pins, pin order and supply
+grid of releases 1.2 and 1.3, so a chip plan made for them takes it
+unchanged. Its placement, clock trees and routing are new, so its timing
+views replace the earlier ones.
 
-=======  ==================  =================================================
-Release  Database            Function
-=======  ==================  =================================================
-1.2      ``inkberry_arb``    an arrival and a grant of one full queue in one
-                             slot keep the arrival when the bank merges the
-                             two reads and drop it when the arrival is read
-                             first
-1.3      ``inkberry_arb``    such an arrival is always dropped and counted in
-         ECO 1               ``DROP_COUNT``, and the grant applies (Interface
-                             document, section 6)
-=======  ==================  =================================================
+=======  =================================================================
+Release  Function
+=======  =================================================================
+1.2      an arrival and a grant of one full queue in one slot keep the
+         arrival when the bank merges the two reads
+1.3      such an arrival is always dropped and counted in ``DROP_COUNT``
+         (Interface document, section 6); made as a base-layer ECO on
+         release 1.2's routed database
+1.4      as 1.3, and ``CAL_SWAP`` names the copy to make active, so a swap
+         frame sent again changes nothing; a core reset ends a ring access
+         in error exactly when it comes before the core withdraws its
+         acknowledge (Interface document, sections 5.1 and 5.2)
+=======  =================================================================
 
-10.1 Functional ECO 1
----------------------
+Software written for release 1.3 or earlier must change its swap
+requests. A ``CAL_SWAP`` write of 0x00000001 asked for a swap there, and
+in release 1.4 it asks for copy 0, which changes nothing while copy 0
+is active. The write that swaps in the standby copy sets bit 1 to that
+copy (0x00000003 for copy 1), which ``CAL_SWAP`` and ``STATUS`` give as
+the complement of ``active_copy``.
 
-The change is a base-layer ECO. The block has no spare cells, so the
-registers whose next state changes take new gates, copied from the
-synthesis of the patched RTL, and the gates of the old logic that drive
-nothing afterwards are removed. The new gates are placed in the rows
-with every cell of release 1.2 locked, and only the nets that they touch
-are routed again. Cells and wires change on the base layers as well as
-on the metal layers, so a mask set of release 1.2 cannot be reused.
-
-A later change made on the metal layers alone needs spare cells, and the
-block has none. The next re-implementation must place spare gates and
-flip-flops over the core, with their inputs tied, so that an ECO after
-it can be made in metal only.
+The block has no spare cells, so a later change made on the metal layers
+alone is not possible. Release 1.4 places none, to keep its netlist to
+the RTL change. The next implementation must place spare gates and
+flip-flops over the core, with their inputs tied.
