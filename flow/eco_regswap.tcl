@@ -41,7 +41,10 @@ proc note {text} {
 set margin     10.0
 set hold_floor 5.0
 set swapped 0
-for {set pass 1} {$pass <= 4} {incr pass} {
+# Passes go on until one swaps nothing: each swap can bring another
+# register's path within the margin (run r20 stopped at four passes with a
+# launching register of the worst path still LVT).
+for {set pass 1} {$pass <= 12} {incr pass} {
     set ends [find_timing_paths -path_delay max -corner ss -group_path_count 5000 \
         -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
     set registers {}

@@ -165,6 +165,16 @@ foreach net [$block getNets] {
         dict set dirty $name $net
     }
 }
+# A split that was tried and undone leaves its net's pins as they were
+# but not its wires (run r20: 24 candidate nets open in the GDS), so every
+# candidate net is routed again.
+dict for {name reason} $candidates {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set dirty $name $net
+    }
+}
+
 set destroyed 0
 dict for {name net} $dirty {
     set wire [$net getWire]
