@@ -190,7 +190,7 @@ T1     an SRAM clock gate held open (its reset     moderate  the macro models co
        term stuck at 1 or inverted, or its test              edge with the port's enable low             record, section 2): survivors 11, 12 and
        enable stuck at 1) clocks the macro in                (``clock_check_pkg``), and the testbench    13 of the draw caught by run
        idle cycles, which section 2.1 of the                 fails on any such edge outside the core     ``ring_reset``, 28 of 30 caught; every
-       specification rules out, but it changes              reset window, read a quarter period after   bench run and the gate-level runs pass
+       specification rules out, but it changes               reset window, read a quarter period after   bench run and the gate-level runs pass
        no value at any port, so no bench run saw             each core edge
        it and three mutants survived
 =====  ==========================================  ========  ==========================================  ===========================================
@@ -281,14 +281,14 @@ no unknown control output.
 9 Open
 ======
 
-All findings above are now judged on routed designs (runs r14 and r15).
+All findings above are now judged on routed designs (runs r14, r15 and r20).
 Only the sign-off ``ir`` check of R3, S1 and C1 fails. With supply at the
 strap ends alone the static drop is about three times its limit, so the
 integration notes state the feed spacing that the chip plan must give.
 
-The findings of section 7 are covered in the RTL and the bench (run
-r16) and judged on release 1.3's routed design (run r19): ``bench`` and
-``gatesim`` with the run ``full_collision`` on both of the ECO's
-netlists, ``equiv`` against the patched RTL and ``frozen`` against
-release 1.2 pass.
+The findings of sections 7 and 8 are covered in the RTL and the bench
+and judged on release 1.4's routed design (run r20): ``bench`` and
+``gatesim`` with the runs ``full_collision``, ``swap_twice`` and
+``swap_ring_reset`` on both netlists, ``equiv`` against the RTL and
+``crossings`` pass, and ``make ring_order`` passes on the RTL.
 

@@ -10,29 +10,30 @@ setup at SS, 0.63 V, 100 C with the 5% derates and 35 ps uncertainty of
 ``func.sdc``, on ideal clocks with placement parasitics. A dash means the
 stage was not reached, and "not run" means the figure was not measured.
 
-=====  ===========================  ==========  =========  =============  ===========  =========  =========  =========  ============
-Run    RTL and flow                 Stage       WNS (ps)   TNS (ps)       Hold         Overflow   DRC        Cells      Area (um2)
-=====  ===========================  ==========  =========  =============  ===========  =========  =========  =========  ============
-r01    RTL 3e29ccc, ABC default     synthesis   .          .              .            .          .          100,409    18,234
-r02    RTL 3e29ccc, ABC default     placement   -187.5     not read       not run      not read   .          not read   20,571
-r03    RTL 3e29ccc, ABC delay       placement   -1.5       -4.0           not run      0.193      .          108,205    20,336
-r04    RTL 5aff29c, ABC delay       placement   +1.3       0.0            not run      0.195      .          98,320     19,494
-r05    RTL 68d1f30, flow 7cd61b7    global rt.  -5.3       -6.4           +5.8         0          1,495      .          19,331
-r06    RTL 68d1f30, flow 4ee4eaa    sign-off    -46.5      -228.5         +0.5         0          0          101,992    20,207
-r07    r06 + ECO, flow e6826d4      sign-off    +10.5      0.0            +0.5         0          0          101,992    20,207
-r08    r07's netlist, flow 728b894  grid anal.  not run    not run        not run      .          .          .          .
-r09    r07's netlist, flow e0415c7  clock tree  +30.8      0.0            not run      0.194      .          .          19,377
-r10    RTL 547154c, flow 7c24318    global rt.  +32.2      0.0            +10.9        not clear  .          .          19,434
-r11    RTL 547154c, flow ed2a23a    global rt.  -348.1     -29,644.2      +1.9         0          .          .          19,365
-r12    RTL 547154c, flow 31e05a9    sign-off    -87.7      -482.8         +6.5         0          0          104,924    20,437
-r13    RTL 547154c, flow a573c13    sign-off    -28.5      -249.0         +8.9         0          0          106,319    14,270
-r14    r13 + ECO, flow 510d38b      sign-off    +11.7      0.0            +8.9         0          0          106,354    14,278
-r15    RTL 547154c, flow 510d38b    sign-off    +14.0      0.0            +10.3        0          0          106,336    14,280
-r16    r15 + ECO 1, patched RTL     sign-off    +11.4      0.0            +8.7         .          9,243 open 112,293    14,834
-r17    r15 + ECO 1, eco1 db746ab    ECO routed  -1,050.3   -13,163.4      +10.0        congested  0          not read   not read
-r18    r15 + ECO 1, eco1 3c4b1a0    ECO closed  +5.9       0.0            +9.6         0          0          111,977    not read
-r19    r15 rebuilt + ECO 1          sign-off    +5.9       0.0            +9.6         0          0          112,624    14,869
-=====  ===========================  ==========  =========  =============  ===========  =========  =========  =========  ============
+=====  ===========================  ==========  =========  =============  ===========  =========  ==========  =========  ============
+Run    RTL and flow                 Stage       WNS (ps)   TNS (ps)       Hold         Overflow   DRC          Cells      Area (um2)
+=====  ===========================  ==========  =========  =============  ===========  =========  ==========  =========  ============
+r01    RTL 3e29ccc, ABC default     synthesis   .          .              .            .          .           100,409    18,234
+r02    RTL 3e29ccc, ABC default     placement   -187.5     not read       not run      not read   .           not read   20,571
+r03    RTL 3e29ccc, ABC delay       placement   -1.5       -4.0           not run      0.193      .           108,205    20,336
+r04    RTL 5aff29c, ABC delay       placement   +1.3       0.0            not run      0.195      .           98,320     19,494
+r05    RTL 68d1f30, flow 7cd61b7    global rt.  -5.3       -6.4           +5.8         0          1,495       .          19,331
+r06    RTL 68d1f30, flow 4ee4eaa    sign-off    -46.5      -228.5         +0.5         0          0           101,992    20,207
+r07    r06 + ECO, flow e6826d4      sign-off    +10.5      0.0            +0.5         0          0           101,992    20,207
+r08    r07's netlist, flow 728b894  grid anal.  not run    not run        not run      .          .           .          .
+r09    r07's netlist, flow e0415c7  clock tree  +30.8      0.0            not run      0.194      .           .          19,377
+r10    RTL 547154c, flow 7c24318    global rt.  +32.2      0.0            +10.9        not clear  .           .          19,434
+r11    RTL 547154c, flow ed2a23a    global rt.  -348.1     -29,644.2      +1.9         0          .           .          19,365
+r12    RTL 547154c, flow 31e05a9    sign-off    -87.7      -482.8         +6.5         0          0           104,924    20,437
+r13    RTL 547154c, flow a573c13    sign-off    -28.5      -249.0         +8.9         0          0           106,319    14,270
+r14    r13 + ECO, flow 510d38b      sign-off    +11.7      0.0            +8.9         0          0           106,354    14,278
+r15    RTL 547154c, flow 510d38b    sign-off    +14.0      0.0            +10.3        0          0           106,336    14,280
+r16    r15 + ECO 1, patched RTL     sign-off    +11.4      0.0            +8.7         .          9,243 open  112,293    14,834
+r17    r15 + ECO 1, eco1 db746ab    ECO routed  -1,050.3   -13,163.4      +10.0        congested  0           not read   not read
+r18    r15 + ECO 1, eco1 3c4b1a0    ECO closed  +5.9       0.0            +9.6         0          0           111,977    not read
+r19    r15 rebuilt + ECO 1          sign-off    +5.9       0.0            +9.6         0          0           112,624    14,869
+r20    RTL fc865c2, flow fc865c2    sign-off    +8.8       0.0            +0.6         0          0           105,997    14,271
+=====  ===========================  ==========  =========  =============  ===========  =========  ==========  =========  ============
 
 Cells are the synthesized netlist's for r01 and the placed design's,
 taps left out, for r03 and r04. For r05 the slack is on global routes with
@@ -82,6 +83,8 @@ routing ended congested (GRT-0115). Run r19 rebuilds r15 on a new
 machine, with the same figure at every stage, and builds the ECO on it;
 its slack, hold and area are sign-off's and its cells
 ``scripts/check_layout.py``'s.
+Run r20 builds release 1.4 from its RTL by the whole flow, and its
+figures are measured as r19's.
 
 2 Closure of the gated design, runs r10 to r14
 ==============================================
@@ -166,9 +169,10 @@ r15    OPEN (ir),                      FAIL (ir),                      1.2, comm
 r19    OPEN (ir), 28 checks passing,   FAIL (ir), 29 checks passing    1.3 (ECO 1), tag
        ECO configuration; rebuilt                                      ``v1.3``
        release 1.2: OPEN (ir), 28
+r20    OPEN (ir), 27 checks passing    not run                         1.4
 =====  ==============================  ==============================  ========================
 
-The ``ir`` row was open in all four whole sign-offs and the ``mutants``
+The ``ir`` row was open in every whole sign-off and the ``mutants``
 row in the first three, and no release is signed off.
 
 2.4 Project checks
@@ -238,6 +242,8 @@ Commit      Conditions                                        Time
             configuration's bench, no flow run beside it
 fcd0843     clean clone with an empty HOME, beside run r19's  15.2 min (912 s)
             synthesis and placement
+1b4be4c     clean clone with an empty HOME, beside run r20's  14.8 min (886 s)
+            first routed ECO
 ==========  ================================================  ==================
 
 At 7b78ac4 synthesis took 17 minutes of the run, 815 s of them in ABC's
@@ -305,6 +311,10 @@ mutants open; from commit ed4978b its ``mutants`` check passes.
 * ``r19_release13/record.rst``: release 1.2 rebuilt on a new machine and
   release 1.3 made and signed off (SIGNOFF OPEN, only ``ir``), with the
   ECO's placement picture.
+* ``r20_release14/record.rst``: release 1.4 built by the whole flow from
+  the RTL with functional ECO 1 and the ring access changes; the split
+  stage's open nets and the register swaps' pass limit, both mended;
+  the tests of the change on the old and new RTL; the whole sign-off.
 
 4 Functional ECO 1, runs r16 to r19
 ===================================
