@@ -269,9 +269,10 @@ Reset           Effect when asserted alone
                 copies in 256 cycles from edge 5, and refuses arrivals until
                 then. In cycle 260 after release every XOFF link carries one
                 clear message (``xoff_data`` = 0x80), and ``slot_sync`` first
-                rises in cycle 261. The ring node keeps running, ends an open
-                access with error and returns new accesses with
-                ``not_taken`` until initialization ends.
+                rises in cycle 261. The ring node keeps running, ends in
+                error an open access whose acknowledge the core had not
+                withdrawn (Interface document, section 5.1), and returns new
+                accesses with ``not_taken`` until initialization ends.
 ``ring_rst_n``  The ring node and the ring side of the register handshake are
                 reset. The ring output is 0 from edge 3 until release and
                 may cut a passing frame. After release the node drops words

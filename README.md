@@ -53,17 +53,11 @@ from run r20 (runs/r20_release14/record.rst).
 | 1.1 (commit e5b0783, tag `v1.1`) | run r14 | SIGNOFF OPEN (`ir`, `mutants`) | SIGNOFF FAIL |
 | 1.0 (commit c02175c, tag `v1.0`) | run r13 | SIGNOFF FAIL | SIGNOFF FAIL |
 
-Release 1.4 changes the register ring's access path. `CAL_SWAP` names the calendar
-copy to make active, so a swap frame that the ring master sends again after a cut
-changes nothing, where every earlier release swapped twice; software must set bit 1
-to the standby copy (integration notes, section 10). A core reset ends a ring access
-in error exactly when it comes before the core withdraws its acknowledge, whatever
-the order in which the ring side's two synchronizers show it, where release 1.3 could
-end a read without error and with data the register never held. The bench runs
-`swap_twice` and `swap_ring_reset` and the project test `make ring_order` fail on
-release 1.3's RTL and pass on 1.4's (design review, section 8). Release 1.4 also holds
-functional ECO 1 in its RTL. The scripts, patch and sign-off configurations of that
-ECO stay in `eco/` and run at commit 8a1ffa5.
+Release 1.4 holds functional ECO 1 in its RTL. `CAL_SWAP` names the calendar copy to
+make active, so a swap frame that the ring master sends again changes nothing, and a
+core reset ends a ring access in error exactly when it comes before the core withdraws
+its acknowledge (Interface document, section 5.1). Software must write `CAL_SWAP` with
+bit 1 set to the standby copy (integration notes, section 10).
 
 Open (all in `signoff/pending`, or listed here):
 - Static IR drop of 10.03% on VDD and 10.78% on VSS against 3%. Feed rows inside the
@@ -87,9 +81,9 @@ Open (all in `signoff/pending`, or listed here):
 - The release run of release 1.4 was not made (only the whole sign-off).
 
 Closed:
-- The ring access faults: named-copy swap requests and one synchronized outcome of a
-  ring access, in the specification, interface, model, RTL, bench (`swap_twice`,
-  `swap_ring_reset`) and `make ring_order`, each recorded failing on release 1.3's RTL.
+- Named-copy swap requests, and one outcome of a ring access across a core reset, in
+  the specification, interface, model, RTL, bench (`swap_twice`, `swap_ring_reset`)
+  and `make ring_order`.
 - Functional ECO 1's behaviour (an arrival at a full queue is dropped whatever the
   bank's reads) in the RTL, with the bench run `full_collision`.
 - RTL and its twelve-run testbench against the Python reference model; `bench`,
